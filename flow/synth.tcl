@@ -32,7 +32,19 @@ setattr -unset init
 hierarchy -check -top $top
 
 # Elaborate and flatten
-synth -top $top -flatten -run :fine
+synth -top $top -flatten -run :coarse
+yosys proc
+yosys flatten
+
+# Keep the copies of equal registers that the plan places apart
+# The four lane groups run the same pipeline control, and the regional gates
+# of the sequencer and the crossing buffers load the same enable. Merged,
+# one register would drive the twelve lanes across the array, and one gate
+# region would lose its own enable register beside its gate.
+set copies {w:u_mac_array.g_group*.u_group.*_q w:*.g_lane*.* %d w:u_gate_*.enable_q %u %ci1 t:$dff t:$adff t:$aldff %u %u %i}
+tee -o $out/reports/synth_kept.txt select -list {*}$copies
+setattr -set keep 1 {*}$copies
+synth -top $top -flatten -run coarse:fine
 synth -top $top -run fine:check -noabc
 opt -purge
 
