@@ -10,7 +10,7 @@ set source $::env(SOURCE)
 read_db build/flow/$source.odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -93,7 +93,7 @@ foreach line [split [read $report] "\n"] {
 close $report
 if {![llength $violations]} {
     puts "eco: nothing to repair in $source.odb, kept as it is"
-    write_db build/flow/eco.odb
+    write_flow_db build/flow/eco.odb
     exit
 }
 puts "eco: repairing [join $violations {, }] in $source.odb"
@@ -191,4 +191,4 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
 }
 check_antennas -report_file build/flow/reports/eco_antennas.txt
-write_db build/flow/eco.odb
+write_flow_db build/flow/eco.odb

@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Layer resistance and capacitance for the global-route estimates
-# These are the kit flow's correlated values.
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 
 # Routing layers and capacity
 # Crowding Metal2 slows detailed routing most, so it keeps the largest
@@ -27,7 +26,7 @@ if {[catch {global_route -congestion_report_file $congestion -congestion_iterati
     puts "congestion markers in $congestion"
     exit 1
 }
-write_db build/flow/global_route.odb
+write_flow_db build/flow/global_route.odb
 
 # Timing on global routes
 estimate_parasitics -global_routing
@@ -65,7 +64,7 @@ global_connect
 
 # Detailed route
 detailed_route -output_drc build/flow/reports/route_drc.rpt -verbose 1
-write_db build/flow/detail_route.odb
+write_flow_db build/flow/detail_route.odb
 
 # Repair antennas left by the router
 # The fill comes out first, because the diodes need free sites.
@@ -80,4 +79,4 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc build/flow/reports/route_drc.rpt -verbose 1
 }
 check_antennas -report_file build/flow/reports/route_antennas.txt
-write_db build/flow/route.odb
+write_flow_db build/flow/route.odb
