@@ -143,6 +143,24 @@ proc chain_ends {sizes count snap} {
     return [list $ends $hops]
 }
 
+# A flop whose reset pin is driven by logic, not by a tie cell
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
+        }
+    }
+    return [llength [[$pin getNet] getBTerms]]
+}
+
+# A flop that may end a chain: one with a reset, and no synchronizer stage
+proc chain_end_candidate {inst} {
+    global first_stages followers
+    return [expr {![dict exists $first_stages $inst] && $inst ni $followers && [has_reset $inst]}]
+}
+
 proc permutations {items} {
     if {[llength $items] <= 1} { return [list $items] }
     set result {}
@@ -192,11 +210,32 @@ foreach {port indices} {core_clk {0 1 2 3 4 5} rf_clk {6} pclk {7}} {
     foreach index $indices end $ends {
         # Keep each synchronizer pair in one chain
         while {$end < [llength $order] && [dict exists $follower [lindex $order $end-1]]} { incr end }
+
+        # A chain of datapath flops only borrows the next flop with a reset
+        # from later in the order, which shortens the next chain by one.
+        set found 0
+        foreach inst [lrange $order $start $end-1] {
+            if {[chain_end_candidate $inst]} { set found 1; break }
+        }
+        if {!$found} {
+            for {set next $end} {$next < [llength $order]} {incr next} {
+                if {[chain_end_candidate [lindex $order $next]]} break
+            }
+            if {$next == [llength $order]} { error "scan: chain $index has no flop with a reset to end on" }
+            set borrowed [lindex $order $next]
+            set order [linsert [lreplace $order $next $next] $end $borrowed]
+            incr end
+            puts "scan: chain $index ends on [$borrowed getName], taken from later in the order"
+        }
         set chain [lrange $order $start $end-1]
 
-        # Keep a first stage off the chain end
-        for {set last [expr {[llength $chain] - 1}]} {$last >= 0 && [dict exists $first_stages [lindex $chain $last]]} {incr last -1} {}
-        if {$last < 0} { error "scan: chain $index holds only synchronizer first stages" }
+        # End the chain on the last flop with a reset
+        # scan_out then reads 0 after reset rather than a datapath flop's
+        # unknown. Synchronizer stages stay where they are, so a first stage
+        # never ends a chain and keeps its second stage behind it.
+        set last [expr {[llength $chain] - 1}]
+        while {$last >= 0 && ![chain_end_candidate [lindex $chain $last]]} { incr last -1 }
+        if {$last < 0} { error "scan: chain $index has no flop with a reset to end on" }
         set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
         dict set chains $index [dict create domain $port flops $chain]
