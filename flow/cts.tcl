@@ -7,6 +7,7 @@ source flow/clock_balance.tcl
 read_db build/flow/placed.odb
 read_sdc constraints/ibf_func.sdc
 set block [ord::get_db_block]
+source flow/clock_tree.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
 set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
@@ -124,6 +125,43 @@ proc point_along {path length} {
         set along [expr {$along + $segment}]
     }
 }
+
+# Clone the fine clock gates whose registers lie far apart
+# A lane group's registers follow the coefficient memories of its three
+# lanes, so one enable's registers can span most of the array. Each clone
+# takes the same enable, test enable and clock and drives the registers of
+# one patch of at most 250 um across, or 16 registers.
+proc split_patches {items} {
+    if {[llength $items] <= 16 || [items_span $items] <= 250.0} { return [list $items] }
+    return [concat {*}[lmap part [cluster_items $items 2 [llength $items]] {split_patches $part}]]
+}
+set clones 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_gate_* [$inst getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isOutputSignal]} { lappend items [concat [pin_center $iterm] [list $iterm]] }
+    }
+    if {![llength $items]} continue
+    set patches [split_patches $items]
+    foreach patch [lrange $patches 1 end] {
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$clones]
+        foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [make_clock_net [$inst getName]_clone_net_$clones]
+        [$clone findITerm GCLK] connect $net
+        foreach item $patch {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [items_centroid $patch] x y
+        $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+puts "fine clock gates cloned for far registers: $clones clones"
 
 # Move each fine clock gate to the middle of its own registers
 set fine_gates 0
@@ -349,14 +387,22 @@ dict for {key iterms} $loose {
 }
 close $site_report
 
-# Legalize around the trunk
+# Build the core_clk subtrees below the gates and leaf buffers
+# The tree builder's binary branching gave five levels below a gate of 500
+# registers, where the fanout limit needs three.
+set core_tree_nets {}
+foreach net $leaf_nets { lappend core_tree_nets {*}[gated_nets $net] }
+foreach region $regions { lappend core_tree_nets {*}[gated_nets [[[$block findInst gate_driver_$region] findITerm X] getNet]] }
+set tree_buffers 0
+foreach net $core_tree_nets { incr tree_buffers [cluster_tree $net] }
+puts "core_clk subtrees: [llength $core_tree_nets] nets, $tree_buffers buffers"
+
+# Legalize around the trunk and the subtrees
 detailed_placement
 
-# Build the subtrees below the gates and leaf buffers, and the rf_clk and pclk trees
+# Build the rf_clk and pclk trees
 # IHP's fanout limit of 8 holds on clock nets too.
 set tree_nets {}
-foreach net $leaf_nets { lappend tree_nets {*}[gated_nets $net] }
-foreach region $regions { lappend tree_nets {*}[gated_nets [[[$block findInst gate_driver_$region] findITerm X] getNet]] }
 foreach clock {rf_clk pclk} { lappend tree_nets {*}[gated_nets [[$block findBTerm $clock] getNet]] }
 puts "tree nets: [llength $tree_nets]"
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
