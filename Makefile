@@ -158,10 +158,10 @@ scan-shift-bad: scan-netlist
 # Implementation flow: clock tree to hand-off views
 # ---------------------------------------------------------------------------
 
-CLOCK_SCRIPTS := flow/clock_query.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/timing_report.tcl
+CLOCK_SCRIPTS := flow/clock_query.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/clock_tree.tcl flow/timing_report.tcl
 CTS_INPUTS := $(FLOW)/placed.odb flow/kit.tcl flow/cts.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
-ROUTE_INPUTS := $(FLOW)/cts.odb flow/kit.tcl flow/route.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
-ECO_INPUTS := $(FLOW)/route.odb flow/kit.tcl flow/eco.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
+ROUTE_INPUTS := $(FLOW)/cts.odb flow/kit.tcl flow/layer_rc.tcl flow/route.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
+ECO_INPUTS := $(FLOW)/route.odb flow/kit.tcl flow/layer_rc.tcl flow/eco.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
 FINAL_INPUTS := $(FLOW)/eco.odb flow/finish.tcl flow/final_image.tcl flow/stream.py
 VIEWS_INPUTS := $(FLOW)/final.odb $(FLOW)/final.slow.spef flow/kit.tcl flow/views.tcl $(SDC_FILES)
 
@@ -201,10 +201,17 @@ final: eco
 
 gds: final
 
+VIEW_FILES := ibf.gds ibf.lef ibf.v ibf_slow.lib ibf_fast.lib ibf_slow.spef ibf_fast.spef \
+    ibf_func.sdc ibf_shift.sdc ibf_clocks.sdc ibf_interfaces.sdc
+
+# One timing session a corner, then every view present and not empty
 views: final
-	$(call step,views,$(VIEWS_INPUTS),$(FLOW)/views/ibf.lef $(FLOW)/views/ibf_slow.lib $(FLOW)/views/ibf_fast.lib,\
+	$(call step,views,$(VIEWS_INPUTS) $(FLOW)/final.gds,$(addprefix $(FLOW)/views/,$(VIEW_FILES)),\
 	    CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl)
-	@ls $(FLOW)/views
+	@missing=""; for file in $(VIEW_FILES); do [ -s $(FLOW)/views/$$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "views: FAILED, missing or empty:$$missing"; exit 1; fi
+	@grep -l "cell (ibf)" $(FLOW)/views/ibf_slow.lib $(FLOW)/views/ibf_fast.lib > /dev/null || { echo "views: FAILED, no ibf cell in the Liberty"; exit 1; }
+	@echo "views: $(words $(VIEW_FILES)) views in $(FLOW)/views"
 
 # ---------------------------------------------------------------------------
 # Own sign-off checks: clock regions, gated flops, idle power, four-state reset
@@ -318,3 +325,38 @@ signoff-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-own: PASS"
+
+# Every own check's bad input, each of which must be rejected
+signoff-own-bad:
+	@failed=""; \
+	for target in check-floorplan-bad check-scan-bad check-clock-bad check-gating-bad check-power-bad check-fourstate-bad; do \
+	    echo "signoff-own-bad: $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own-bad: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-own-bad: PASS"
+
+# ---------------------------------------------------------------------------
+# Sign-off: the command on the final layout, the scan shift of the final
+# netlist and the own checks, each run even when another fails
+# ---------------------------------------------------------------------------
+
+SIGNOFF_RUN := build/signoff-runs/full
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-run scan-shift-final signoff-own-bad
+
+signoff-run: final
+	signoff run signoff/ibf.toml -j 8 --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
+
+scan-shift-final: final
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_ODB=$(FLOW)/final.odb SCAN=build/scan-final
+
+signoff: views
+	@failed=""; \
+	for target in signoff-run scan-shift-final signoff-own signoff-own-bad; do \
+	    echo "signoff: $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"

@@ -23,9 +23,9 @@ bench:
 bench-random-sync:
 	python3 tb/run_bench.py --jobs 8 --random-sync
 
-# Sign-off checks that need only the sources
+# Sign-off checks that need only the sources, coverage among them
 signoff-function:
-	signoff run signoff/ibf.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run signoff/ibf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # Constraints of both modes on the placed database
 signoff-early: place

@@ -33,8 +33,9 @@ puts "views: wrote $views/ibf_$corner.lib and ibf_$corner.spef"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/ibf.lef
     file copy -force build/flow/final.v $views/ibf.v
+    file copy -force build/flow/final.gds $views/ibf.gds
     foreach sdc [glob constraints/*.sdc] {
         file copy -force $sdc $views/[file tail $sdc]
     }
-    puts "views: wrote $views/ibf.lef, ibf.v and the constraints of both modes"
+    puts "views: wrote $views/ibf.lef, ibf.v, ibf.gds and the constraints of both modes"
 }
