@@ -372,7 +372,9 @@ module ibf_sequencer (
   assign egress_bunch        = drain_bunch_q;
   assign set_settled         = set_settled_q;
   assign bunch_done          = bunch_done_q;
-  assign kick_drop           = kick_drop_q;
+  // A commit in the cycle that the core-rf link stops is refused by the
+  // crossing buffer, so that bunch's kick counts as discarded.
+  assign kick_drop           = kick_drop_q || (egress_commit_q && !link_running);
   assign coef_read           = coef_read_q;
   assign coef_read_address   = coef_read_address_q;
   assign state_read          = state_read_q;
