@@ -32,7 +32,7 @@ signoff-early: place
 	signoff run signoff/ibf.toml --early build/flow/placed.odb -j 8 --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-ci: model-test vectors-check formal signoff-function ci-flow signoff-early
+ci: model-test vectors-check formal formal-kick formal-kick-bad signoff-function ci-flow signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Prove the crossing link: safety, the broken variant that must fail, and reachability
@@ -58,3 +58,37 @@ formal-long:
 	    (cd formal && sby -f link.sby $$task -d ../build/formal/$$task > /dev/null) || { tail -n 20 build/formal/$$task/logfile.txt; exit 1; }; \
 	    tail -n 1 build/formal/$$task/logfile.txt; \
 	done
+
+# Prove that a commit meeting a stopped core-rf link counts as a dropped kick
+.PHONY: formal-kick formal-kick-bad
+formal-kick:
+	@mkdir -p build/formal
+	@for task in prove reach; do \
+	    echo "formal-kick: $$task"; \
+	    rm -rf build/formal/kick_$$task; \
+	    (cd formal && sby -f kick_drop.sby $$task -d ../build/formal/kick_$$task > /dev/null) || { tail -n 20 build/formal/kick_$$task/logfile.txt; exit 1; }; \
+	    tail -n 1 build/formal/kick_$$task/logfile.txt; \
+	done
+
+# The same proof on a copy of the sequencer without the commit term in
+# kick_drop, must fail on the first property
+KICK_BAD := build/formal/kick_bad
+
+formal-kick-bad:
+	@rm -rf $(KICK_BAD)
+	@mkdir -p $(KICK_BAD)/rtl $(KICK_BAD)/formal
+	@echo "formal-kick-bad: revert the kick_drop line"
+	@sed 's/= kick_drop_q || (egress_commit_q && !link_running);/= kick_drop_q;/' rtl/ibf_sequencer.sv > $(KICK_BAD)/rtl/ibf_sequencer.sv
+	@if cmp -s rtl/ibf_sequencer.sv $(KICK_BAD)/rtl/ibf_sequencer.sv; then \
+	    echo "formal-kick-bad: no kick_drop line to revert in rtl/ibf_sequencer.sv"; exit 1; \
+	fi
+	@cp formal/kick_drop.sby formal/kick_drop_props.sv $(KICK_BAD)/formal/
+	@echo "formal-kick-bad: prove"
+	@(cd $(KICK_BAD)/formal && sby -f kick_drop.sby prove -d ../prove > /dev/null) || true
+	@tail -n 1 $(KICK_BAD)/prove/logfile.txt
+	@line=$$(grep -n 'assert (kick_drop);' formal/kick_drop_props.sv | cut -d: -f1); \
+	    if ! grep -q 'DONE (FAIL' $(KICK_BAD)/prove/logfile.txt || \
+	       ! grep -q "failed assertion .*kick_drop_props.sv:$$line\." $(KICK_BAD)/prove/logfile.txt; then \
+	        echo "formal-kick-bad: expected a FAIL of the assertion at kick_drop_props.sv:$$line"; exit 1; \
+	    fi
+	@echo "formal-kick-bad: the reverted sequencer fails as expected"
