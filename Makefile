@@ -162,7 +162,9 @@ CLOCK_SCRIPTS := flow/clock_query.tcl flow/clock_report.tcl flow/clock_balance.t
 CTS_INPUTS := $(FLOW)/placed.odb flow/kit.tcl flow/cts.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
 ROUTE_INPUTS := $(FLOW)/cts.odb flow/kit.tcl flow/layer_rc.tcl flow/route.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
 ECO_INPUTS := $(FLOW)/route.odb flow/kit.tcl flow/layer_rc.tcl flow/eco.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
-FINAL_INPUTS := $(FLOW)/eco.odb flow/finish.tcl flow/final_image.tcl flow/stream.py
+ECO_FIX_INPUTS := $(FLOW)/eco.odb $(FLOW)/eco.slow.spef $(FLOW)/eco.fast.spef flow/kit.tcl flow/layer_rc.tcl \
+    flow/eco_fix.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
+FINAL_INPUTS := $(FLOW)/eco_fix.odb flow/finish.tcl flow/final_image.tcl flow/stream.py
 VIEWS_INPUTS := $(FLOW)/final.odb $(FLOW)/final.slow.spef flow/kit.tcl flow/views.tcl $(SDC_FILES)
 
 # Two ECO rounds run on the routed database, the second on the first's
@@ -174,7 +176,7 @@ define stage_timing
 STAGE=$(1) MODE=func $(OPENROAD) flow/stage_timing.tcl && STAGE=$(1) MODE=shift $(OPENROAD) flow/stage_timing.tcl
 endef
 
-.PHONY: cts route eco final gds views
+.PHONY: cts route eco eco-fix final gds views
 
 cts: place
 	$(call step,cts,$(CTS_INPUTS),$(FLOW)/cts.odb $(REPORTS)/cts_clock.txt,\
@@ -192,7 +194,15 @@ eco: route
 	    SOURCE=eco $(OPENROAD) flow/eco.tcl && STAGE=eco $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco))
 	@grep -E "^eco:|^(slow|fast):" $(LOGS)/eco.log
 
-final: eco
+# The electrical ECO buffers SRAM pins and twins slow clock leaves, then a
+# timing ECO round repairs what that moved
+eco-fix: eco
+	$(call step,eco_fix,$(ECO_FIX_INPUTS),$(FLOW)/eco_fix.odb,\
+	    $(OPENROAD) flow/eco_fix.tcl && STAGE=eco_fix $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco_fix) && \
+	    SOURCE=eco_fix TARGET=eco_fix $(OPENROAD) flow/eco.tcl && STAGE=eco_fix $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco_fix))
+	@grep -E "^eco_fix:|^(slow|fast):" $(LOGS)/eco_fix.log
+
+final: eco-fix
 	$(call step,final,$(FINAL_INPUTS),$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds $(REPORTS)/final.png,\
 	    $(OPENROAD) flow/finish.tcl && STAGE=final $(OPENROAD) flow/extract.tcl && \
 	    klayout -b -zz -r flow/stream.py && \
@@ -210,7 +220,9 @@ views: final
 	    CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl)
 	@missing=""; for file in $(VIEW_FILES); do [ -s $(FLOW)/views/$$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "views: FAILED, missing or empty:$$missing"; exit 1; fi
-	@grep -l "cell (ibf)" $(FLOW)/views/ibf_slow.lib $(FLOW)/views/ibf_fast.lib > /dev/null || { echo "views: FAILED, no ibf cell in the Liberty"; exit 1; }
+	@for corner in slow fast; do \
+	    grep -qE 'cell \("?ibf"?\)' $(FLOW)/views/ibf_$$corner.lib || { echo "views: FAILED, no ibf cell in ibf_$$corner.lib"; exit 1; }; \
+	done
 	@echo "views: $(words $(VIEW_FILES)) views in $(FLOW)/views"
 
 # ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ source flow/clock_report.tcl
 source flow/clock_balance.tcl
 set chain_prefix eco_delay
 set source $::env(SOURCE)
+set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "eco"}]
 read_db build/flow/$source.odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -93,7 +94,7 @@ foreach line [split [read $report] "\n"] {
 close $report
 if {![llength $violations]} {
     puts "eco: nothing to repair in $source.odb, kept as it is"
-    write_flow_db build/flow/eco.odb
+    write_flow_db build/flow/$target.odb
     exit
 }
 puts "eco: repairing [join $violations {, }] in $source.odb"
@@ -191,4 +192,4 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
 }
 check_antennas -report_file build/flow/reports/eco_antennas.txt
-write_flow_db build/flow/eco.odb
+write_flow_db build/flow/$target.odb

@@ -1,6 +1,6 @@
 # Final database, DEF and netlist of ibf
 
-read_db build/flow/eco.odb
+read_db build/flow/eco_fix.odb
 global_connect
 write_db build/flow/final.odb
 write_def build/flow/final.def
