@@ -2,20 +2,20 @@ Clock trunk
 ===========
 
 ``core_clk`` enters at the north-west corner and reaches the four regional
-gates over a trunk of placed ``sg13g2_buf_16`` buffers. The tree builder
-makes only the subtrees below the gates and below the leaf buffers of the
-ungated registers. ``flow/cts.tcl`` finds every site by query of the placed
-database, so you can rerun it after any change of the netlist or the
-floorplan. It writes the sites to ``build/flow/reports/clock_sites.txt``,
-which this page quotes from the run described under `Measured insertion and
-skew`_.
+gates over a trunk of placed ``sg13g2_buf_16`` buffers. Below each gate, and
+below the leaf buffers of the ungated registers, the flow builds its own
+clustered subtrees; the tree builder makes only the ``rf_clk`` and ``pclk``
+trees. ``flow/cts.tcl`` finds every site by query of the placed database, so
+you can rerun it after any change of the netlist or the floorplan. It writes
+the sites to ``build/flow/reports/clock_sites.txt``. The positions below are
+read from the final database of the run under `Measured insertion and skew`_.
 
 Regions
 -------
 
 A region is everything behind one gate of ``ibf_region_gate``. The leaves
 are the flop and SRAM clock pins below the gate, through the fine gates that
-synthesis inferred.
+synthesis inferred. Centroids are those of the placed leaves.
 
 .. list-table::
    :header-rows: 1
@@ -27,40 +27,43 @@ synthesis inferred.
      - arm
    * - MAC array
      - ``u_gate_mac``
-     - 2320
-     - 1163, 688
+     - 2539
+     - 1104, 713
      - east
    * - coefficient store
      - ``u_gate_coef``
      - 242
-     - 770, 720
+     - 789, 723
      - east
    * - sequencer and state
      - ``u_gate_seq``
      - 89
-     - 1483, 474
+     - 1574, 739
      - east
    * - crossing buffers
      - ``u_gate_xbuf``
      - 34
-     - 541, 217
+     - 599, 185
      - south
    * - ungated
-     - leaf buffers
+     - 9 leaf buffers
      - 403
-     - south band
-     - south
+     - along both arms
+     - both
 
 The ungated leaves are the synchronizers, the sequencer's front end, the link
-logic and the core side of the APB handshakes.
+logic and the core side of the APB handshakes. Synthesis keeps a separate
+enable register for each regional gate and a separate copy of the pipeline
+control in each lane group, because merged they would serve gates and lanes
+across the die.
 
 Trunk route
 -----------
 
 The root buffer sits under the pin. The east arm runs two rows below the
-halo of the north macro row (y = 1038.4 um), and the south arm runs down the
-middle of the west channel (x = 30.1 um) to the middle of the band between
-the buffer SRAMs and the south coefficient row (y = 280.2 um), then east.
+halo of the north macro row (y = 1047.1 um), and the south arm runs down the
+middle of the west channel (x = 24 um) to the middle of the band between
+the buffer SRAMs and the south coefficient row (y = 279.7 um), then east.
 A station buffer is placed on the arm at every tap and at most 600 um after
 the previous one. Each station drives the next one and its taps.
 
@@ -72,20 +75,21 @@ the previous one. Each station drives the next one and its taps.
      - y (um)
      - driven by
    * - ``trunk_root``
-     - 28.5
-     - 1203.9
+     - 24.0
+     - 1213.4
      - ``core_clk`` pin
    * - ``trunk_east_1`` to ``_4``
-     - 315.5, 768.6, 1161.3, 1481.4
-     - 1037.6
+     - 320.6, 782.9, 1098.2, 1568.2
+     - 1047.1
      - the previous station
    * - ``trunk_south_1``, ``_2``
-     - 28.5, 61.1
-     - 727.7, 281.6
+     - 24.0, 24.0
+     - 771.1, 332.6
      - the previous station
-   * - ``trunk_south_3`` to ``_9``
-     - 539.2, 632.8, 1004.3, 1142.5, 1259.7, 1429.6, 1524.6
-     - 281.6
+   * - ``trunk_south_3`` to ``_12``
+     - 411.4, 471.4, 593.3, 803.5, 912.5, 1143.4, 1261.9, 1405.0, 1569.1,
+       1646.9
+     - 279.7
      - the previous station
 
 Gate sites
@@ -105,137 +109,145 @@ that the weak gate output never sees the subtree's wire.
    * - gate
      - x (um)
      - y (um)
+     - enable register x, y (um)
      - station net
    * - ``u_gate_mac``
-     - 1164.5
-     - 863.8
+     - 1100.2
+     - 880.7
+     - 1081.9, 880.7
      - ``clock_east_3``
    * - ``u_gate_coef``
-     - 771.8
-     - 879.0
+     - 784.8
+     - 884.5
+     - 766.6, 884.5
      - ``clock_east_2``
    * - ``u_gate_seq``
-     - 1484.6
-     - 758.0
+     - 1570.1
+     - 892.1
+     - 1551.8, 892.1
      - ``clock_east_4``
    * - ``u_gate_xbuf``
-     - 542.4
-     - 247.5
-     - ``clock_south_3``
+     - 595.2
+     - 230.6
+     - 577.0, 230.6
+     - ``clock_south_5``
 
-Synthesis merges the enable registers of the sequencer and crossing-buffer
-gates, because their enables are the same function. The one register stands
-beside ``u_gate_seq`` and also drives ``u_gate_xbuf`` across the die.
+Subtrees
+--------
 
-Each fine gate is placed at the centroid of its own leaves before the tree is
-built. The ungated leaves are grouped by 150 um of arm length, and each group
-gets an ``sg13g2_buf_8`` leaf buffer halfway to the arm.
+A lane group's registers follow the coefficient memories of its three lanes,
+so one fine gate's registers can span most of the array. Each fine gate
+whose registers spread over more than 250 um is therefore cloned, one clone
+for each patch of at most 250 um across or 16 registers (140 clones). A
+clone takes the same ``GATE``, ``SCE`` and clock, and is placed at the
+centroid of its patch like every other fine gate.
 
-Subtrees and balancing
-----------------------
+Every net below a gate driver, a fine gate or a leaf buffer then gets a tree
+from ``flow/clock_tree.tcl``, built top-down with the fewest levels that the
+kit's fanout limit of 8 allows (721 buffers). The sinks are cut into groups
+by bisection along the wider side. A buffer that drives sinks sits at their
+centroid, and one that drives buffers sits halfway from its driver to their
+centroid, so that no branch doubles back. On a net that carries both fine
+gates and registers, each kind gets half the fanout and a tree of its own,
+so the gates sit on the shallower branch. A fine gate drives one
+``sg13g2_buf_16`` beside it. The tree builder's binary branching had put
+five buffer levels below a gate of 500 registers, where three suffice.
 
-``clock_tree_synthesis -clk_nets`` builds a tree on every net below the gate
-drivers and leaf buffers, with clusters of at most 8 sinks (the kit's fanout
-limit), ``sg13g2_buf_8`` and ``sg13g2_buf_16`` and 300 um between buffers.
-``rf_clk`` and ``pclk`` get their own trees from their pins. On a net of a
-few dozen sinks the tree builder can leave one buffer with all of them, so
-every clock net with more than 8 loads is split afterwards by buffers that
-each drive at most 8.
+Balancing
+---------
 
-The tree builder balances each listed net alone, so a register beside a fine
-gate is clocked up to 1.6 ns before the registers behind it. After the tree,
-the flow therefore walks each region from the top and puts a chain of delay
+The registers beside the fine gates come out up to 0.6 ns early. After the
+trees, the flow walks each region from the top and puts a chain of delay
 cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``, then an
 ``sg13g2_buf_4`` that drives the pins) in front of every subtree whose
 leaves are all earlier than 0.45 ns below the latest leaf at the slow corner.
 ``rf_clk`` is balanced the same way to 0.35 ns. The enable registers are left
-on the trunk.
+on the trunk. The ECO stage balances again on the extracted arrivals, and
+the electrical ECO gives each of the leaf buffers with a slow register clock
+pin a twin on the same input net for its farther half of the loads.
 
 Measured insertion and skew
 ---------------------------
 
 Insertion is the late arrival of the rising edge, with the 5% late derate, at
-every flop and SRAM clock pin. Skew is the spread of the same arrivals. The
-figures come from ``make final``, on the database after the ECO stage (the
-one that becomes ``final.odb``), with parasitics extracted by the kit's rules
-and scaled 12% up at the slow corner and down at the fast one, in mode
-``func`` (``build/flow/reports/eco_clock_func.txt``). Mode ``shift`` gives
-the same figures, because its case analysis does not touch the tree.
+every flop and SRAM clock pin, from ``make check-clock`` on the final
+database with parasitics extracted by the kit's rules and scaled 12% up at
+the slow corner and down at the fast one, in mode ``func``. Mode ``shift``
+gives the same figures, because its case analysis does not touch the tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - region
+   * - group
      - pins
      - slow insertion (ns)
      - slow skew (ns)
      - fast insertion (ns)
      - fast skew (ns)
    * - MAC array
-     - 2320
-     - 2.83 to 3.37
-     - 0.54
-     - 1.23 to 1.53
-     - 0.30
+     - 2539
+     - 2.09 to 2.66
+     - 0.57
+     - 0.92 to 1.27
+     - 0.35
    * - coefficient store
      - 242
-     - 2.81 to 3.39
-     - 0.58
-     - 1.20 to 1.49
-     - 0.30
+     - 2.16 to 2.53
+     - 0.37
+     - 0.92 to 1.13
+     - 0.21
    * - sequencer and state
      - 89
-     - 2.80 to 3.25
-     - 0.45
-     - 1.22 to 1.41
-     - 0.19
+     - 2.11 to 2.44
+     - 0.33
+     - 0.91 to 1.07
+     - 0.15
    * - crossing buffers
      - 34
-     - 2.89 to 3.02
-     - 0.13
-     - 1.25 to 1.30
-     - 0.05
+     - 2.14 to 2.20
+     - 0.06
+     - 0.92 to 0.95
+     - 0.03
+   * - behind fine gates only
+     - 299
+     - 2.14 to 2.53
+     - 0.39
+     - 0.94 to 1.10
+     - 0.17
    * - ungated
-     - 403
-     - 2.83 to 3.34
-     - 0.51
-     - 1.23 to 1.44
-     - 0.21
+     - 104
+     - 2.11 to 2.21
+     - 0.11
+     - 0.92 to 0.96
+     - 0.05
    * - all of ``core_clk``
-     - 3088
-     - 2.80 to 3.39
-     - 0.59
-     - 1.20 to 1.53
-     - 0.33
+     - 3307
+     - 2.09 to 2.66
+     - 0.57
+     - 0.91 to 1.27
+     - 0.36
    * - ``rf_clk``
      - 656
-     - 1.26 to 1.73
-     - 0.47
-     - 0.52 to 0.74
-     - 0.23
+     - 1.16 to 1.58
+     - 0.42
+     - 0.47 to 0.66
+     - 0.19
+   * - ``pclk``
+     - 313
+     - 1.03 to 1.29
+     - 0.26
+     - 0.44 to 0.58
+     - 0.14
 
-The three enable registers are clocked at 0.49 to 0.80 ns (slow) from the
-trunk and are not part of the region skew. Their D inputs keep at least
-0.73 ns of setup slack and every ``GATE`` pin at least 0.17 ns of hold slack
-at both corners and in both modes (``eco_timing_func.txt`` and
-``eco_timing_shift.txt``).
+The figures are from run r07 (``runs/r07_electrical_eco.rst``). Insertion
+meets its 2.7 ns target with 0.04 ns to spare, and skew meets 0.6 ns on
+``core_clk`` and 0.5 ns on ``rf_clk``. The four enable registers are clocked
+at 0.49 to 0.82 ns (slow) from the trunk and are not part of the region
+skew. The trunk reaches the MAC gate at about 0.66 ns, and the latest pins
+sit below two gating levels in the south-west of the array, about 1,000 um
+from their gate.
 
-Skew meets its targets (0.6 ns on ``core_clk``, 0.5 ns on ``rf_clk``).
-Insertion does not: the latest ``core_clk`` leaf is at 3.39 ns against
-2.7 ns. The trunk reaches the MAC gate at about 0.65 ns, but the MAC subtree has
-two gating levels, and the tree builder makes binary trees: up to three
-buffer levels above each fine gate and six below it, because a fine gate's
-480 to 580 registers are spread over the whole array.
-The balancing chains then bring every other region up to that latest leaf.
-A shorter insertion needs fine gates that serve one lane group each, or a
-subtree that branches by 8 rather than by 2.
-
-Before the ECO, on the routed database, the spread was 0.78 ns at the slow
-corner (``route_clock_func.txt``). The ECO stage balances the tree again on
-the extracted arrivals (26 more delay cells in two rounds), which brought it
-to the figure above.
-
-Four MAC flops see a clock slew of up to 279 ps at the typical corner,
-against the 150 ps that sign-off allows. They hang on a leaf net whose wire
-crosses a macro row on Metal5, where the extracted capacitance is several
-times the tree builder's estimate (0.385 pF on one ``sg13g2_buf_16``).
+One MAC register (``g_group[2]`` lane 0 ``addend_high[27]``) sees 180 ps of
+clock slew at the typical corner, against the 150 ps that sign-off allows.
+The electrical ECO judges the clock-pin slews once, on the parasitics from
+before its own edits, and this pin was still over after them.

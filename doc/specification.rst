@@ -614,8 +614,25 @@ Floorplan
 ---------
 
 The die is a rectangle of aspect 1.6:1, east to west, sized for 53%
-utilization (standard cells and macros over the core) from the first
-synthesis, and fixed at RTL freeze.
+utilization (standard cells and macros over the core) from the synthesized
+netlist. It was fixed at RTL freeze to the outline below, and a later
+netlist must fit in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 1948.32, 1228.50
+     - 1948.32 x 1228.50
+   * - core
+     - 10.08, 11.34
+     - 1938.24, 1217.16
+     - 1928.16 x 1205.82
 
 ::
 
