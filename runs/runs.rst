@@ -48,3 +48,19 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), 1 short
      - 785,927
+   * - `r06 <r06_second_pass.rst>`_
+     - sign-off, both modes
+     - +0.299
+     -
+     - +0.069
+     - 0
+     - 2,240 TV1.a
+     - 788,179
+   * - `r07 <r07_electrical_eco.rst>`_
+     - electrical ECO, sign-off, both modes
+     - +0.262
+     -
+     - +0.061
+     - 0
+     - 0 (kit deck), LVS clean
+     - 788,950

@@ -11,61 +11,99 @@ OpenROAD flow.
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It has been taken through the whole flow
-to a routed database and a GDS, and one whole sign-off run in both modes
-gave SIGNOFF FAIL with 23 checks passing. The misses are listed below and in
-`signoff/pending`.
+The design is **not signed off**: the last whole sign-off run in both modes
+(r07) gave SIGNOFF OPEN with 28 checks passing and one open item, the clock
+slew of one register at the typical corner (174.6 ps against 150 ps). Setup,
+hold, electrical limits, routing, antennas, DRC with the kit deck and its
+extra rules, and LVS all pass, and so do the project's own checks.
+
+## RTL freeze
+
+The RTL is frozen at commit 7fcd752 (`rtl/` has not changed since). The
+fixed outline is given under Floorplan in `doc/specification.rst`: die
+1948.32 x 1228.50 um, core 1928.16 x 1205.82 um. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit e250e29 (RTL as of ed36dc7) and name the run that gave them.
-Layout figures are from run r04, on the routed database that the flow
-scripts of that commit built (the ECO stage was changed during that run).
+Figures come from run r07 (`runs/r07_electrical_eco.rst`), on the layout
+that the flow of commit 4401bf4 built from the frozen RTL. Sign-off figures
+are from `signoff run` on that layout, the others from the project's own
+checks on the same final database.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| cells | about 31,000 (limit 62,000) | 41,346 synthesized, with the 7 SRAMs | [r04](runs/r04_first_signoff.rst), [r01](runs/r01_first_synthesis.rst) |
-| core_clk setup, slow corner, extracted | 0 ns | -0.331 ns in r04, +0.345 ns after the final ECO stage | [r04](runs/r04_first_signoff.rst) |
-| hold, both corners, both modes | 0 ns | +0.062 ns | [r04](runs/r04_first_signoff.rst) |
+| cells | about 31,000 (limit 62,000) | 42,021 synthesized, with the 7 SRAMs | sign-off `size`, [r01](runs/r01_first_synthesis.rst) |
+| core_clk setup, slow corner, extracted | 0 ns | +0.262 ns | sign-off `slack` |
+| hold, both corners, both modes | 0 ns | +0.061 ns (fast corner) | sign-off `slack` |
 | cycles per bunch, sustained | 32.5 | 31.97 | bench `+test=workload` |
-| latency, last rx word to first tx word | 566.4 ns | 476 ns paced, 536.6 ns during the rf sweep | bench `workload`, `sweep` |
-| insertion delay, slow corner | 2.7 ns | 3.381 ns (MAC region) | `make check-clock`, r04 database |
-| skew, core_clk and rf_clk | 0.6 ns, 0.5 ns | 0.593 ns, 0.417 ns | `make check-clock`, r04 database |
-| flops behind a clock gate | 90% | 90.9% | `make check-gating`, r04 database |
-| idle power against full load | 15% | 7.4% | `make check-power`, r03 database |
-| static IR drop | 2% | 0.13%, fed over all block pins (an estimate) | [r04](runs/r04_first_signoff.rst) |
-| utilization at the floorplan | 53% | 52.9% | [r02](runs/r02_first_placement.rst) |
-| DRC, kit deck with extra rules | 0 | 0 | [r04](runs/r04_first_signoff.rst) |
-| LVS | clean | one VDD to VSS short | [r04](runs/r04_first_signoff.rst) |
+| latency, last rx word to first tx word | 566.4 ns | 476 ns paced | bench `workload` |
+| insertion delay, both corners | 2.7 ns | 2.658 ns slow (MAC region), 1.273 ns fast | `make check-clock` |
+| skew, core_clk and rf_clk | 0.6 ns, 0.5 ns | 0.571 ns, 0.416 ns (slow) | `make check-clock` |
+| flops behind a clock gate | 90% | 91.4% | `make check-gating` |
+| idle power against full load | 15% | 6.4% | `make check-power` |
+| power at the workload, typical corner | | 75.6 mW | sign-off `power` |
+| static IR drop | 2% | 0.133% on VDD, 0.119% on VSS | sign-off `ir` |
+| utilization at the floorplan | 53% | 52.9% | `make check-floorplan` |
+| DRC (kit deck with extra rules), LVS | clean | clean, clean | sign-off `drc`, `lvs` |
+| clock-pin slew, typical corner | 150 ps | 174.6 ps on 1 of 4,270 pins (open) | sign-off `clocks` |
 
-The cell count is 33% over the estimate, with the design at its planned
-twelve lanes. Run r01 gives the cause. Figures that involve SRAM pins at the
-fast corner, and the power figures, rest on the kit's SRAM views (the fast
-view at -55 C) and are estimates.
+The cell count is 36% over the estimate, with the design at its planned
+twelve lanes. Run r01 gives the cause: the MAC array alone maps to 31,000 to
+35,000 cells with the delay-driven mapping that meets 7.14 ns. Figures that
+involve SRAM pins at the fast corner, and the power figures, rest on the
+kit's SRAM views (the fast view at -55 C) and are estimates. The static drop
+is fed over every TopMetal1 block pin, which is how the block is fed at the
+top level.
+
+The worst setup path at the slow corner on the flow's extracted parasitics
+(`build/flow/reports/eco_fix_timing_func.txt`) runs inside one MAC lane:
+
+```
+Startpoint: u_mac_array.g_group[2].u_group.g_lane[2].u_lane.operand_q[5]$_DFF_P_
+Endpoint: u_mac_array.g_group[2].u_group.g_lane[2].u_lane.addend_high[27]$_DFF_P_
+   2.543   launch clock at operand_q[5]/CLK
+   8.609   data arrival time
+   9.021   capture clock at addend_high[27]/CLK
+           slack +0.008 ns (the sign-off run reads +0.262 ns)
+```
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface and review table (`doc/`)
+- specification, interface and review table (`doc/`), with the fixed outline
 - bit-exact reference model with its tests (`model/`, `tests/test_model.py`)
-- the whole RTL (`rtl/`), with its testbench of twelve runs (`tb/`)
-- the crossing-link proof (`make formal`)
-- in the sign-off run: lock, design, bench, coverage, mutants, gatesim,
-  size, equiv, rtl, structure, placement, macros, grid, antenna, power, ir,
-  drc, corners, parasitics, constrained, sdc, exceptions, goals; crossings
-  passes with the corrected entries
-- scan stitching (eight chains) with its shift simulation (`make scan-shift`)
-- the planned core_clk trunk with four regional gates (`doc/clock_trunk.rst`)
+- the whole RTL (`rtl/`), frozen, with its testbench of twelve runs (`tb/`)
+- the crossing-link proof and the kick-drop proof (`make formal`, `make formal-kick`)
+- scan: eight chains stitched by location, each ending on a flop with a
+  reset, and the shift simulation of the final netlist (`make scan-shift`)
+- the planned core_clk trunk with four regional gates, and insertion and
+  skew within their targets at both corners (`doc/clock_trunk.rst`)
+- routing, antennas, fill, GDS, and the hand-off views (`make views`)
+- in the sign-off run (r07): lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+  routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+  electrical, constrained, sdc, exceptions, goals; its figures are recorded
+  in `runs/signoff.csv`
+- the own checks: floorplan, insertion and skew, gated share, idle power,
+  four-state run, each seen failing on a bad input (`make signoff-own-bad`)
 
 Open (each in `signoff/pending` with its figure):
-- slew, capacitance and fanout misses, and clock-pin slew at the typical
-  corner, from the inferred gates' subtrees and long APB hold nets
-- one VDD to VSS short on Metal5 in the power grid (routing and LVS)
-- insertion delay 3.38 ns against 2.7 ns
-- `scan_out` unknown after reset in the four-state run
-- no figures recorded in `runs/signoff.csv` yet
-- the hand-off views (`make views`) and `make signoff` as one clean rebuild
-  have not been run; RTL freeze is not declared
+- sign-off `clocks`: one MAC register (`g_group[2]` lane 0
+  `addend_high[27]`) sees 174.6 ps of clock slew at the typical corner,
+  against 150 ps. The electrical ECO judges clock slews once, before its own
+  edits; a second pass on its extracted parasitics would twin this leaf too.
+
+Noticed and left:
+- After the fine-gate clones were added, 23 scan-enable nets carry 9 to 27
+  loads, because the scan-enable buffering ran before the cloning. Sign-off
+  does not count them, since scan_en is constant in both modes. The
+  clock-tree stage should buffer scan_en after cloning at the next
+  floorplan change (run r06 describes a routed variant that did).
+- Three mutants survive the bench (`runs/r05_mutant_survivors.rst`).
+- The core-rf settling proof (`make formal-long`) uses shortened transfers.
+- The rebuild of this layout by `make signoff` from a clean checkout has not
+  been run in one piece: the stages ran one by one from the same scripts.
 
 ## Tools
 
@@ -78,11 +116,11 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, sign-off checks on the sources (lock, design, bench, mutants), the flow through placement with its checks, and the early sign-off of the constraints on the placed database |
+| `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, and the early sign-off of the constraints on the placed database |
 | `make bench` | builds the testbench with Verilator and makes its twelve runs |
-| `make placed-timing` | synthesis, floorplan, placement and the placed timing report |
-| `make final` | the flow on to the clock tree, routing, ECO and GDS (`build/flow/final.gds`) |
-| `make signoff-own` | the project's own checks: floorplan, clock insertion and skew, gated share, idle power, four-state run |
-| `make formal`, `make scan-shift` | the link proof, and the shift simulation through every chain |
+| `make final` | the flow from synthesis through placement, the clock tree, routing, the ECO stages and the GDS (`build/flow/final.gds`) |
+| `make views` | GDS, LEF, netlist, Liberty and SPEF of each corner (one session a corner) and the SDC of both modes, in `build/flow/views` |
+| `make signoff` | the whole flow, `signoff run` in both modes, the scan shift of the final netlist, the own checks and each own check's bad input |
+| `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
 
 `build/` holds every result and is never committed.
