@@ -194,12 +194,14 @@ eco: route
 	    SOURCE=eco $(OPENROAD) flow/eco.tcl && STAGE=eco $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco))
 	@grep -E "^eco:|^(slow|fast):" $(LOGS)/eco.log
 
-# The electrical ECO buffers SRAM pins and twins slow clock leaves, then a
-# timing ECO round repairs what that moved
+# The electrical ECO buffers SRAM pins and twins slow clock leaves, a timing
+# ECO round repairs what that moved, and a second electrical pass judges the
+# clock leaves again on the new parasitics
 eco-fix: eco
 	$(call step,eco_fix,$(ECO_FIX_INPUTS),$(FLOW)/eco_fix.odb,\
 	    $(OPENROAD) flow/eco_fix.tcl && STAGE=eco_fix $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco_fix) && \
-	    SOURCE=eco_fix TARGET=eco_fix $(OPENROAD) flow/eco.tcl && STAGE=eco_fix $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco_fix))
+	    SOURCE=eco_fix TARGET=eco_fix $(OPENROAD) flow/eco.tcl && STAGE=eco_fix $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco_fix) && \
+	    SOURCE=eco_fix $(OPENROAD) flow/eco_fix.tcl && STAGE=eco_fix $(OPENROAD) flow/extract.tcl && $(call stage_timing,eco_fix))
 	@grep -E "^eco_fix:|^(slow|fast):" $(LOGS)/eco_fix.log
 
 final: eco-fix

@@ -2,7 +2,9 @@
 
 source flow/kit.tcl
 source flow/timing_report.tcl
-read_db build/flow/eco.odb
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "eco"}]
+set prefix [expr {$source eq "eco" ? "fix" : "fix2"}]
+read_db build/flow/$source.odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 source flow/layer_rc.tcl
@@ -13,7 +15,7 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
 
 # Extracted parasitics of the routed database
 foreach corner {slow fast} {
-    read_spef -corner $corner build/flow/eco.$corner.spef
+    read_spef -corner $corner build/flow/$source.$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/ibf_func.sdc
@@ -97,7 +99,7 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set name [[$iterm getNet] getName]
         if {[sta::Net_capacitance [get_nets $name] $scene max] < 0.05e-12} continue
-        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -location [pin_point $iterm] -buffer_name fix_out_$index
+        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -location [pin_point $iterm] -buffer_name ${prefix}_out_$index
         incr index
     }
 }
@@ -113,7 +115,7 @@ foreach inst [$block getInsts] {
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         set slew [pin_slew $pin]
         if {$slew eq "" || $slew < 0.5} continue
-        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -location [pin_point $iterm] -buffer_name fix_in_$index
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -location [pin_point $iterm] -buffer_name ${prefix}_in_$index
         incr index
     }
 }
@@ -176,8 +178,8 @@ dict for {name net} $nets {
     set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
     set x [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / [llength $far]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 3}]] / [llength $far]}]
-    set twin [tree_buffer sg13g2_buf_16 fix_clock_$twins $x $y]
-    set twin_net [odb::dbNet_create $block fix_clock_net_$twins]
+    set twin [tree_buffer sg13g2_buf_16 ${prefix}_clock_$twins $x $y]
+    set twin_net [odb::dbNet_create $block ${prefix}_clock_net_$twins]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect $above
     [$twin findITerm X] connect $twin_net
