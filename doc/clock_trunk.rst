@@ -163,8 +163,9 @@ cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``, then an
 leaves are all earlier than 0.45 ns below the latest leaf at the slow corner.
 ``rf_clk`` is balanced the same way to 0.35 ns. The enable registers are left
 on the trunk. The ECO stage balances again on the extracted arrivals, and
-the electrical ECO gives each of the leaf buffers with a slow register clock
-pin a twin on the same input net for its farther half of the loads.
+the electrical ECO gives each leaf buffer with a slow register clock pin a
+twin on the same input net (or the nearest one upstream with a free load)
+for its farther half of the loads, in two passes.
 
 Measured insertion and skew
 ---------------------------
@@ -186,10 +187,10 @@ gives the same figures, because its case analysis does not touch the tree.
      - fast skew (ns)
    * - MAC array
      - 2539
-     - 2.09 to 2.66
-     - 0.57
-     - 0.92 to 1.27
-     - 0.35
+     - 2.09 to 2.63
+     - 0.54
+     - 0.92 to 1.26
+     - 0.34
    * - coefficient store
      - 242
      - 2.16 to 2.53
@@ -222,10 +223,10 @@ gives the same figures, because its case analysis does not touch the tree.
      - 0.05
    * - all of ``core_clk``
      - 3307
-     - 2.09 to 2.66
-     - 0.57
-     - 0.91 to 1.27
-     - 0.36
+     - 2.09 to 2.63
+     - 0.54
+     - 0.91 to 1.26
+     - 0.34
    * - ``rf_clk``
      - 656
      - 1.16 to 1.58
@@ -240,14 +241,14 @@ gives the same figures, because its case analysis does not touch the tree.
      - 0.14
 
 The figures are from run r07 (``runs/r07_electrical_eco.rst``). Insertion
-meets its 2.7 ns target with 0.04 ns to spare, and skew meets 0.6 ns on
+meets its 2.7 ns target with 0.07 ns to spare, and skew meets 0.6 ns on
 ``core_clk`` and 0.5 ns on ``rf_clk``. The four enable registers are clocked
 at 0.49 to 0.82 ns (slow) from the trunk and are not part of the region
 skew. The trunk reaches the MAC gate at about 0.66 ns, and the latest pins
 sit below two gating levels in the south-west of the array, about 1,000 um
 from their gate.
 
-One MAC register (``g_group[2]`` lane 0 ``addend_high[27]``) sees 180 ps of
-clock slew at the typical corner, against the 150 ps that sign-off allows.
-The electrical ECO judges the clock-pin slews once, on the parasitics from
-before its own edits, and this pin was still over after them.
+Every register clock pin stays within the 150 ps of slew that sign-off
+allows at the typical corner. The electrical ECO needed a second pass for
+that: its first twin of one leaf sat between two far registers, and one of
+them still saw 175 ps.

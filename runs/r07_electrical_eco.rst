@@ -2,8 +2,9 @@ r07: electrical ECO and sign-off
 ================================
 
 The routed database of r06 went through the new electrical ECO stage
-(``flow/eco_fix.tcl``) and one more timing ECO round on its extracted
-parasitics, then through ``finish.tcl``, the GDS stream and the views. The
+(``flow/eco_fix.tcl``), one more timing ECO round on its extracted
+parasitics and a second electrical pass, then through ``finish.tcl``, the
+GDS stream and the views. The
 sign-off run was ``signoff run signoff/ibf.toml -D layout=build/snapshot
 --record`` on a copy of the final database, GDS and synthesized netlist.
 
@@ -32,14 +33,16 @@ at the fast corner, so it was dropped.
    eco_fix: 12 SRAM inputs driven from a buffer at the pin
    eco_fix: 4 clock nets with slow register pins, 0 buffers upsized, 4 twins
    eco: core_clk balance pass 1, 1 delay cells
+   eco_fix: 1 SRAM inputs driven from a buffer at the pin          (second pass)
+   eco_fix: 1 clock nets with slow register pins, 0 buffers upsized, 1 twins
 
 Results
 -------
 
 .. code-block:: text
 
-   SIGNOFF OPEN ibf (not signed off): 28 passed; open: clocks; not applicable:
-   frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ibf: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +52,7 @@ Results
      - r07
    * - slack, setup and hold
      - +0.299 ns, +0.069 ns
-     - +0.262 ns, +0.061 ns
+     - +0.315 ns, +0.071 ns
    * - drc
      - 2,240 TV1.a
      - pass (3 of 3 items)
@@ -58,13 +61,13 @@ Results
      - pass (19 of 19 items)
    * - clocks
      - 190 ps on 6 register clock pins (typical)
-     - 174.6 ps on 1 register clock pin
+     - pass, 112.2 ps worst
    * - routing, lvs
      - clean
      - pass
    * - own clock check, slow
      - insertion 2.642 ns, skew 0.570 and 0.429 ns
-     - insertion 2.658 ns, skew 0.571 and 0.416 ns
+     - insertion 2.627 ns, skew 0.540 and 0.416 ns
    * - own gating, four-state, idle power
      - 91.4%, pass, not run
      - 91.4%, pass, 6.4% of full load
@@ -74,11 +77,16 @@ The own checks ran on the same final database: ``make check-clock``,
 ``check-floorplan`` with ``CHECK_DATABASE=build/snapshot/final.odb``, the
 shift simulation of every chain (``make scan-shift scan-shift-bad
 SCAN_ODB=build/snapshot/final.odb``), and every check's bad input
-(``make signoff-own-bad``). Between the first electrical ECO and the timing
-round, the core_clk skew read 0.613 ns; the round's one delay cell brought it
-to 0.571 ns.
+(``make signoff-own-bad``). All pass.
 
-Open: the one register clock pin at 174.6 ps, listed in
-``signoff/pending``. ``make signoff`` has not been run from a clean
-checkout in one piece; these stages ran one by one from the committed
-scripts on the r06 database.
+On the way, two intermediate databases had their own sign-off runs. After
+the first electrical pass alone, sign-off failed only on stale pending rows
+and on one register clock pin at 179.7 ps, and the own check read a core_clk
+skew of 0.613 ns; the timing round's one delay cell brought it to
+0.571 ns. With the timing round, sign-off was OPEN on one pin at 174.6 ps,
+which the twin of the first pass had left between two far registers. The
+second pass twinned that leaf again, and the run above followed with
+``signoff/pending`` empty.
+
+Not done: ``make signoff`` from a clean checkout in one piece. These stages
+ran one by one from the committed scripts on the r06 database.

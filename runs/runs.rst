@@ -57,10 +57,10 @@ Area is standard-cell area without the SRAMs.
      - 2,240 TV1.a
      - 788,179
    * - `r07 <r07_electrical_eco.rst>`_
-     - electrical ECO, sign-off, both modes
-     - +0.262
+     - electrical ECO, SIGNOFF PASS
+     - +0.315
      -
-     - +0.061
+     - +0.071
      - 0
      - 0 (kit deck), LVS clean
-     - 788,950
+     - 789,104
