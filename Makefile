@@ -91,14 +91,16 @@ check-floorplan: place
 	$(call step,floorplan_report,$(REPORT_INPUTS),$(REPORTS)/floorplan.json,$(OPENROAD) flow/floorplan_report.tcl)
 	python3 flow/checks/floorplan_check.py $(REPORTS)/floorplan.json
 
-# A clock gate with a tied test enable must fail the floorplan check
+# A clock gate with a tied test enable, on an outline from before the freeze,
+# must fail the floorplan check on both
 check-floorplan-bad:
 	@mkdir -p $(LOGS)
-	@echo "check-floorplan-bad: a clock gate with its test enable tied must fail"
+	@echo "check-floorplan-bad: a clock gate with its test enable tied and a moved outline must fail"
 	@if python3 flow/checks/floorplan_check.py tests/cases/floorplan_tied_gate.json > $(LOGS)/floorplan_bad.log 2>&1; then \
 	    cat $(LOGS)/floorplan_bad.log; echo "check-floorplan-bad: FAILED, the check passed"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/floorplan_bad.log
 	@grep -q "not on scan_en: .*clock_gate_18" $(LOGS)/floorplan_bad.log || { echo "check-floorplan-bad: FAILED for another reason"; exit 1; }
+	@grep -q "^FAIL  die .*(frozen outline" $(LOGS)/floorplan_bad.log || { echo "check-floorplan-bad: FAILED, the moved outline passed"; exit 1; }
 	@echo "check-floorplan-bad: rejected as expected"
 
 # Eight chains on their planned clocks, none ending on a synchronizer's first stage

@@ -41,7 +41,7 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
     repair_tie_fanout [get_name [get_property $cell library]]/$tie
 }
 
-# Size the core from the cell and macro area
+# Measure the cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -53,21 +53,23 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+
+# Outline frozen at RTL freeze
+# The die was sized once for 53% utilization at 1.6:1 and is now fixed, so
+# that a later netlist moves neither the macros nor the pins nor the trunk.
+# The margin leaves room for the pins' access outside the rows.
 set utilization 0.53
 set aspect 1.6
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
-
-# Outline
-# The margin leaves room for the pins' access outside the rows.
+set die_width 1948.32
+set die_height 1228.50
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -9,6 +9,8 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
+DIE = [0.0, 0.0, 1948.32, 1228.50]
+CORE = [10.08, 11.34, 1938.24, 1217.16]
 HALO_RANGE = (20.0, 40.0)
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -55,8 +57,13 @@ def grow(box, margin):
 
 def check_outline(report):
     print("outline")
+    for name, plan in (("die", DIE), ("core", CORE)):
+        box = report[name]
+        check(all(abs(a - b) < 0.005 for a, b in zip(box, plan)),
+              f"{name} {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f} um (frozen outline "
+              f"{plan[0]:.2f} {plan[1]:.2f} {plan[2]:.2f} {plan[3]:.2f})")
     check(report["target_utilization"] == UTILIZATION,
-          f"flow sizes the core for {report['target_utilization']} utilization (plan {UTILIZATION})")
+          f"flow plans {report['target_utilization']} utilization (plan {UTILIZATION})")
     utilization = report["floorplan_utilization"]
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"utilization at the floorplan {utilization:.3f} (plan {UTILIZATION} +/- {UTILIZATION_TOLERANCE})")
