@@ -653,3 +653,37 @@ block Metal1 to Metal4. The power grid has Metal1 rails, Metal5 stripes
 across the core and over each SRAM, and TopMetal1 stripes that carry the
 block's supply pins. TopMetal2 is not used. Static IR drop is at most 2% on
 each rail.
+
+Electrical repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The electrical ECO on the routed database repairs a pin from the limit that
+sign-off applies to it, never from a figure of one layout. It judges the slow
+corner only, because that corner has the largest capacitance (1.12 times
+nominal) and the slowest cells, so a pin within its limit there is within it
+at the typical and fast corners too. The flow extracts with the same rules
+and corner scaling as sign-off. A reserve of 5%, the on-chip variation that
+sign-off applies to delays, covers what remains between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - sign-off limit
+     - repaired above (slow corner)
+     - repair
+   * - SRAM output
+     - max_capacitance of the SRAM Liberty, 64 fF
+     - 64 / 1.05 = 61.0 fF
+     - buffer beside the pin
+   * - SRAM input
+     - max_transition of the SRAM Liberty, 0.5952 ns at the slow corner
+     - 0.5952 / 1.05 = 0.567 ns
+     - buffer beside the pin
+   * - register clock pin
+     - 150 ps at the typical corner
+     - 0.150 / 1.05 = 0.143 ns
+     - larger leaf buffer, or a twin for the farther half of its loads
+
+The limits are read from the kit's Liberty files when the ECO runs, so
+another netlist is judged by the same rule.

@@ -13,15 +13,6 @@ set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
 set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 file mkdir build/flow/reports
 
-# Buffer the test controls
-# repair_design leaves nets under case analysis alone, and scan_en reaches
-# every scan flop and clock gate.
-set test_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_ports
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 $test_ports
-
 proc um {dbu} {
     return [expr {$dbu / 1000.0}]
 }
@@ -162,6 +153,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "fine clock gates cloned for far registers: $clones clones"
+
+# Buffer the test controls
+# repair_design leaves nets under case analysis alone, and scan_en reaches
+# every scan flop and clock gate. This follows the cloning, so that each
+# clone's test enable is counted on its branch.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_ports
 
 # Move each fine clock gate to the middle of its own registers
 set fine_gates 0

@@ -89,16 +89,44 @@ proc pin_point {iterm} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Limits judged by the ECO
+# Sign-off judges the SRAM pins against their Liberty max_transition and
+# max_capacitance at every corner, and register clock pins against 150 ps of
+# slew at the typical corner. The slow corner binds all three, because its
+# capacitance and cells are the largest, so the ECO judges the slow corner
+# only. It keeps 5%, the on-chip variation that sign-off allows on delays,
+# as a reserve for the difference between the flow's extraction and
+# sign-off's.
+set reserve 1.05
+set sram_slew 1e9
+set sram_load 1e9
+foreach sram $srams {
+    set in [open $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+    set text [read $in]
+    close $in
+    foreach {match value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?} $text] {
+        set sram_slew [expr {min($sram_slew, $value)}]
+    }
+    foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*"?([0-9.]+)"?} $text] {
+        set sram_load [expr {min($sram_load, $value)}]
+    }
+}
+set slew_trigger [expr {$sram_slew / $reserve}]
+set load_trigger [expr {$sram_load * 1e-12 / $reserve}]
+set clock_trigger [expr {0.150 / $reserve}]
+puts [format "eco_fix: SRAM outputs over %.1f fF (limit %.0f), inputs over %.3f ns (limit %.4f), clock pins over %.3f ns" \
+    [expr {$load_trigger * 1e15}] [expr {$sram_load * 1e3}] $slew_trigger $sram_slew $clock_trigger]
+
 # Buffer the SRAM outputs at their pins
-# A DOUT pin may drive 64 fF, and a net that leaves the memory row for the
-# logic can carry more once routed. The buffer beside the pin takes the wire.
+# A net that leaves the memory row for the logic can carry more than a DOUT
+# pin may drive once routed. The buffer beside the pin takes the wire.
 set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set name [[$iterm getNet] getName]
-        if {[sta::Net_capacitance [get_nets $name] $scene max] < 0.05e-12} continue
+        if {[sta::Net_capacitance [get_nets $name] $scene max] < $load_trigger} continue
         insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -location [pin_point $iterm] -buffer_name ${prefix}_out_$index
         incr index
     }
@@ -106,7 +134,6 @@ foreach inst [$block getInsts] {
 puts "eco_fix: $index SRAM outputs buffered at their pins"
 
 # Drive slow SRAM inputs from a buffer beside the pin
-# The data and address pins allow 0.595 ns of slew at the slow corner.
 set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -114,7 +141,7 @@ foreach inst [$block getInsts] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         set slew [pin_slew $pin]
-        if {$slew eq "" || $slew < 0.5} continue
+        if {$slew eq "" || $slew < $slew_trigger} continue
         insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -location [pin_point $iterm] -buffer_name ${prefix}_in_$index
         incr index
     }
@@ -122,17 +149,15 @@ foreach inst [$block getInsts] {
 puts "eco_fix: $index SRAM inputs driven from a buffer at the pin"
 
 # Strengthen the clock leaves with slow register clock pins
-# sign-off allows 150 ps of clock-pin slew at the typical corner, about
-# 0.16 ns at the slow one. A weaker leaf buffer is upsized. A full-size one
-# gets a twin that takes the farther half of the loads, on its own input net
-# or the nearest one upstream with a free load, so that no stage is added in
-# front of them.
+# A weaker leaf buffer is upsized. A full-size one gets a twin that takes
+# the farther half of the loads, on its own input net or the nearest one
+# upstream with a free load, so that no stage is added in front of them.
 set nets {}
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
     set slew [pin_slew [get_pins [$inst getName]/CLK]]
-    if {$slew eq "" || $slew < 0.16} continue
+    if {$slew eq "" || $slew < $clock_trigger} continue
     dict set nets [[$clock getNet] getName] [$clock getNet]
 }
 set upsized 0
