@@ -368,9 +368,11 @@ signoff-run: final
 scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_ODB=$(FLOW)/final.odb SCAN=build/scan-final
 
+# The scan shift of the final netlist comes first, because a planted fault
+# of the sign-off run shifts its netlist.
 signoff: views
 	@failed=""; \
-	for target in signoff-run scan-shift-final signoff-own signoff-own-bad; do \
+	for target in scan-shift-final signoff-run signoff-own signoff-own-bad; do \
 	    echo "signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -1,4 +1,4 @@
-include = "signoff/ibf.limits.toml"
+include = ["signoff/ibf.limits.toml", "signoff/ibf_faults.toml"]
 design = "design.json"
 patience = 4
 
