@@ -132,41 +132,6 @@ that the weak gate output never sees the subtree's wire.
      - 577.0, 230.6
      - ``clock_south_5``
 
-Subtrees
---------
-
-A lane group's registers follow the coefficient memories of its three lanes,
-so one fine gate's registers can span most of the array. Each fine gate
-whose registers spread over more than 250 um is therefore cloned, one clone
-for each patch of at most 250 um across or 16 registers (140 clones). A
-clone takes the same ``GATE``, ``SCE`` and clock, and is placed at the
-centroid of its patch like every other fine gate.
-
-Every net below a gate driver, a fine gate or a leaf buffer then gets a tree
-from ``flow/clock_tree.tcl``, built top-down with the fewest levels that the
-kit's fanout limit of 8 allows (721 buffers). The sinks are cut into groups
-by bisection along the wider side. A buffer that drives sinks sits at their
-centroid, and one that drives buffers sits halfway from its driver to their
-centroid, so that no branch doubles back. On a net that carries both fine
-gates and registers, each kind gets half the fanout and a tree of its own,
-so the gates sit on the shallower branch. A fine gate drives one
-``sg13g2_buf_16`` beside it. The tree builder's binary branching had put
-five buffer levels below a gate of 500 registers, where three suffice.
-
-Balancing
----------
-
-The registers beside the fine gates come out up to 0.6 ns early. After the
-trees, the flow walks each region from the top and puts a chain of delay
-cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``, then an
-``sg13g2_buf_4`` that drives the pins) in front of every subtree whose
-leaves are all earlier than 0.45 ns below the latest leaf at the slow corner.
-``rf_clk`` is balanced the same way to 0.35 ns. The enable registers are left
-on the trunk. The ECO stage balances again on the extracted arrivals, and
-the electrical ECO gives each leaf buffer with a slow register clock pin a
-twin on the same input net (or the nearest one upstream with a free load)
-for its farther half of the loads, in two passes.
-
 Measured insertion and skew
 ---------------------------
 
