@@ -167,7 +167,6 @@ ECO_INPUTS := $(FLOW)/route.odb flow/kit.tcl flow/layer_rc.tcl flow/eco.tcl flow
 ECO_FIX_INPUTS := $(FLOW)/eco.odb $(FLOW)/eco.slow.spef $(FLOW)/eco.fast.spef flow/kit.tcl flow/layer_rc.tcl \
     flow/eco_fix.tcl flow/extract.tcl flow/stage_timing.tcl $(CLOCK_SCRIPTS) $(SDC_FILES)
 FINAL_INPUTS := $(FLOW)/eco_fix.odb flow/finish.tcl flow/final_image.tcl flow/stream.py
-VIEWS_INPUTS := $(FLOW)/final.odb $(FLOW)/final.slow.spef flow/kit.tcl flow/views.tcl $(SDC_FILES)
 
 # Two ECO rounds run on the routed database, the second on the first's
 # extracted parasitics, and each stops at once when nothing is violated.
@@ -215,19 +214,88 @@ final: eco-fix
 
 gds: final
 
-VIEW_FILES := ibf.gds ibf.lef ibf.v ibf_slow.lib ibf_fast.lib ibf_slow.spef ibf_fast.spef \
-    ibf_func.sdc ibf_shift.sdc ibf_clocks.sdc ibf_interfaces.sdc
+VIEWS := $(FLOW)/views
+VIEWS_WORK := $(VIEWS)_work
+VIEWS_ENV := VIEWS_IN=$(FLOW) VIEWS_OUT=$(VIEWS)
+VIEWS_INPUTS := $(FLOW)/final.odb $(FLOW)/final.slow.spef $(FLOW)/final.fast.spef $(FLOW)/final.v $(FLOW)/final.gds \
+    flow/views.tcl flow/views_corner.tcl flow/views_budgets.tcl flow/views_sdc.tcl flow/views_sdc_merge.tcl $(SDC_FILES)
 
-# One timing session a corner, then every view present and not empty
+# Committed: ibf.lef, the two Liberty files and the two SDC files
+VIEW_FILES := ibf.gds ibf.lef ibf.v ibf_slow.lib ibf_fast.lib ibf_slow.spef ibf_fast.spef ibf_func.sdc ibf_shift.sdc
+
+.PHONY: check-views check-views-bad views-liberty
+
+# One timing session a corner for the Liberty, and one a mode and corner for
+# the port budgets, which the sign-off also places one corner a session
 views: final
-	$(call step,views,$(VIEWS_INPUTS) $(FLOW)/final.gds,$(addprefix $(FLOW)/views/,$(VIEW_FILES)),\
-	    CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl)
-	@missing=""; for file in $(VIEW_FILES); do [ -s $(FLOW)/views/$$file ] || missing="$$missing $$file"; done; \
+	$(call step,views,$(VIEWS_INPUTS),$(addprefix $(VIEWS)/,$(VIEW_FILES)),\
+	    CORNER=slow $(VIEWS_ENV) $(OPENROAD) flow/views.tcl && CORNER=fast $(VIEWS_ENV) $(OPENROAD) flow/views.tcl && \
+	    for mode in func shift; do \
+	        MODE=$$mode CORNER=slow $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl && \
+	        MODE=$$mode CORNER=fast $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl && \
+	        MODE=$$mode $(VIEWS_ENV) $(OPENROAD) flow/views_sdc_merge.tcl || exit 1; \
+	    done)
+	@missing=""; for file in $(VIEW_FILES); do [ -s $(VIEWS)/$$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "views: FAILED, missing or empty:$$missing"; exit 1; fi
 	@for corner in slow fast; do \
-	    grep -qE 'cell \("?ibf"?\)' $(FLOW)/views/ibf_$$corner.lib || { echo "views: FAILED, no ibf cell in ibf_$$corner.lib"; exit 1; }; \
+	    grep -qE 'cell \("?ibf"?\)' $(VIEWS)/ibf_$$corner.lib || { echo "views: FAILED, no ibf cell in ibf_$$corner.lib"; exit 1; }; \
 	done
-	@echo "views: $(words $(VIEW_FILES)) views in $(FLOW)/views"
+	@echo "views: $(words $(VIEW_FILES)) views in $(VIEWS)"
+
+# Both modes' constraints read back on the netlist at both corners, and the
+# LEF against the netlist, the interface and the floorplan
+check-views: views
+	@mkdir -p $(VIEWS_WORK)
+	@failed=""; \
+	for mode in func shift; do for corner in slow fast; do \
+	    log=$(VIEWS_WORK)/readback_$${mode}_$$corner.log; \
+	    echo "check-views: $$mode constraints at $$corner on the netlist, log in $$log"; \
+	    MODE=$$mode CORNER=$$corner $(VIEWS_ENV) timeout 600 $(OPENROAD) flow/views_sdc_check.tcl > $$log 2>&1 || \
+	        failed="$$failed $$mode/$$corner"; \
+	    grep -E "^$$mode $$corner: " $$log | head -n 20 || true; \
+	done; done; \
+	python3 flow/checks/views_lef.py --lef $(VIEWS)/ibf.lef --netlist $(VIEWS)/ibf.v || failed="$$failed lef"; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
+	echo "check-views: PASS"
+
+# A changed port budget, a port missing from the constraints and a LEF
+# without a pin and with the wrong height must each fail
+check-views-bad: views
+	@mkdir -p $(VIEWS_WORK)
+	@echo "check-views-bad: rx_data[3] given its raw budget of 9.5 ns at the slow corner must fail"
+	@sed '0,/-max [0-9.]* \[get_ports {rx_data\[3\]}\]/s//-max 9.5000 [get_ports {rx_data[3]}]/' \
+	    $(VIEWS)/ibf_func.sdc > $(VIEWS_WORK)/ibf_func_bad_budget.sdc
+	@if SDC=$(VIEWS_WORK)/ibf_func_bad_budget.sdc MODE=func CORNER=slow $(VIEWS_ENV) \
+	        $(OPENROAD) flow/views_sdc_check.tcl > $(VIEWS_WORK)/bad_budget.log 2>&1; then \
+	    tail -n 5 $(VIEWS_WORK)/bad_budget.log; echo "check-views-bad: FAILED, the readback passed"; exit 1; fi
+	@grep -F "FAIL input delay of rx_data[3]" $(VIEWS_WORK)/bad_budget.log
+	@grep -qF "FAIL input delay of rx_data[3] (rf_clk, max) is 9.5000 ns" $(VIEWS_WORK)/bad_budget.log || \
+	    { tail -n 12 $(VIEWS_WORK)/bad_budget.log; echo "check-views-bad: FAILED for another reason"; exit 1; }
+	@echo "check-views-bad: rx_valid renamed to rx_vld in the constraints must fail"
+	@sed 's/{rx_valid}/{rx_vld}/' $(VIEWS)/ibf_func.sdc > $(VIEWS_WORK)/ibf_func_bad_port.sdc
+	@if SDC=$(VIEWS_WORK)/ibf_func_bad_port.sdc MODE=func CORNER=slow $(VIEWS_ENV) \
+	        $(OPENROAD) flow/views_sdc_check.tcl > $(VIEWS_WORK)/bad_port.log 2>&1; then \
+	    tail -n 5 $(VIEWS_WORK)/bad_port.log; echo "check-views-bad: FAILED, the readback passed"; exit 1; fi
+	@grep -E "warnings while reading|FAIL" $(VIEWS_WORK)/bad_port.log
+	@grep -qF "input delay of rx_valid (rf_clk, max) is missing" $(VIEWS_WORK)/bad_port.log && \
+	    grep -q "port 'rx_vld' not found" $(VIEWS_WORK)/bad_port.log || \
+	    { tail -n 12 $(VIEWS_WORK)/bad_port.log; echo "check-views-bad: FAILED for another reason"; exit 1; }
+	@echo "check-views-bad: a LEF without tx_valid and 1200 um high must fail"
+	@sed -e 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 1200 ;/' -e '/^  PIN tx_valid$$/,/^  END tx_valid$$/d' \
+	    $(VIEWS)/ibf.lef > $(VIEWS_WORK)/ibf_bad.lef
+	@if python3 flow/checks/views_lef.py --lef $(VIEWS_WORK)/ibf_bad.lef --netlist $(VIEWS)/ibf.v \
+	        > $(VIEWS_WORK)/bad_lef.log 2>&1; then \
+	    cat $(VIEWS_WORK)/bad_lef.log; echo "check-views-bad: FAILED, the LEF check passed"; exit 1; fi
+	@grep "^FAIL" $(VIEWS_WORK)/bad_lef.log
+	@grep -q "^FAIL  size 1948.32 x 1200.00 um" $(VIEWS_WORK)/bad_lef.log && \
+	    grep -q "^FAIL  .*missing tx_valid" $(VIEWS_WORK)/bad_lef.log || \
+	    { cat $(VIEWS_WORK)/bad_lef.log; echo "check-views-bad: FAILED for another reason"; exit 1; }
+	@echo "check-views-bad: rejected as expected"
+
+# Slack of one input and one output path through each Liberty against the
+# layout's own, with the hand-off budgets (a report, not a pass or fail)
+views-liberty: views
+	$(VIEWS_ENV) python3 flow/checks/views_liberty.py
 
 # ---------------------------------------------------------------------------
 # Own sign-off checks: clock regions, gated flops, idle power, four-state reset
@@ -369,10 +437,11 @@ scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_ODB=$(FLOW)/final.odb SCAN=build/scan-final
 
 # The scan shift of the final netlist comes first, because a planted fault
-# of the sign-off run shifts its netlist.
+# of the sign-off run shifts its netlist. The views are read back before the
+# sign-off run compares them with the committed ones.
 signoff: views
 	@failed=""; \
-	for target in scan-shift-final signoff-run signoff-own signoff-own-bad; do \
+	for target in scan-shift-final check-views check-views-bad views-liberty signoff-run signoff-own signoff-own-bad; do \
 	    echo "signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
