@@ -127,3 +127,24 @@ reason = "in scan shift the reset ports drive the flops directly through the syn
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "APB addresses are word aligned and the slave ignores the protection type"
+
+# Hand-off views, committed and rebuilt by make views
+[[rebuilt]]
+committed = "views/ibf.lef"
+built = "$layout/views/ibf.lef"
+
+[[rebuilt]]
+committed = "views/ibf_slow.lib"
+built = "$layout/views/ibf_slow.lib"
+
+[[rebuilt]]
+committed = "views/ibf_fast.lib"
+built = "$layout/views/ibf_fast.lib"
+
+[[rebuilt]]
+committed = "views/ibf_func.sdc"
+built = "$layout/views/ibf_func.sdc"
+
+[[rebuilt]]
+committed = "views/ibf_shift.sdc"
+built = "$layout/views/ibf_shift.sdc"
