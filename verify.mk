@@ -92,3 +92,69 @@ formal-kick-bad:
 	        echo "formal-kick-bad: expected a FAIL of the assertion at kick_drop_props.sv:$$line"; exit 1; \
 	    fi
 	@echo "formal-kick-bad: the reverted sequencer fails as expected"
+
+# The core-rf settling bound with a whole phase 1 read on the core side and a
+# whole tx frame on the rf side, and a bound too tight that must fail. The
+# proof takes about 20 minutes.
+FORMAL_OUT ?= build/formal
+
+.PHONY: formal-long-full
+formal-long-full:
+	@mkdir -p $(FORMAL_OUT)
+	@for task in tight core_rf; do \
+	    echo "formal-long-full: $$task"; \
+	    rm -rf $(FORMAL_OUT)/full_$$task; \
+	    (cd formal && sby -f link_full.sby $$task -d $(abspath $(FORMAL_OUT))/full_$$task > /dev/null) || \
+	        { tail -n 20 $(FORMAL_OUT)/full_$$task/logfile.txt; exit 1; }; \
+	    tail -n 1 $(FORMAL_OUT)/full_$$task/logfile.txt; \
+	done
+	@grep -q 'DONE (FAIL' $(FORMAL_OUT)/full_tight/logfile.txt || { echo "formal-long-full: the tight bound did not fail"; exit 1; }
+
+# Surviving mutants of the bench, each proved against a mutated copy of the
+# RTL made here. The guard proof takes about 10 minutes.
+MUTANTS := $(FORMAL_OUT)/mutants
+MUTANT_TASKS := guard_stuck guard guard_reach capture_bare capture capture_reach open_safety
+
+.PHONY: formal-mutants
+formal-mutants:
+	@rm -rf $(MUTANTS)
+	@mkdir -p $(MUTANTS)/rtl $(MUTANTS)/formal
+	@cp rtl/ibf_sequencer.sv rtl/ibf_sync.sv rtl/ibf_reset_sync.sv rtl/ibf_link.sv rtl/ibf_egress.sv $(MUTANTS)/rtl/
+	@cp formal/mutants.sby formal/guard_miter.sv formal/capture_miter.sv formal/link_sync_model.sv $(MUTANTS)/formal/
+	@echo "formal-mutants: make the mutated copies"
+	@sed -e 's/^module ibf_sequencer (/module ibf_sequencer_mutant (/' \
+	    -e "s/commit_guard_q  <= egress_commit_q;/commit_guard_q  <= 1'b0;/" \
+	    rtl/ibf_sequencer.sv > $(MUTANTS)/rtl/ibf_sequencer_guard0.sv
+	@sed -e 's/^module ibf_sequencer (/module ibf_sequencer_mutant (/' \
+	    -e "s/commit_guard_q  <= egress_commit_q;/commit_guard_q  <= 1'b1;/" \
+	    rtl/ibf_sequencer.sv > $(MUTANTS)/rtl/ibf_sequencer_guard1.sv
+	@sed -e 's/^module ibf_egress (/module ibf_egress_mutant (/' \
+	    -e "/^      capture_first <= 1'b0;/d" \
+	    -e '/^      capture_first <= fetch_first;/d' \
+	    -e 's/^    capture       <= egress_read_data;/    capture_first <= fetch_first;\n&/' \
+	    rtl/ibf_egress.sv > $(MUTANTS)/rtl/ibf_egress_capture.sv
+	@sed -e 's/^module ibf_link (/module ibf_link_open (/' \
+	    -e 's/open_now    = settled & !hold & clear & !peer_hold_seen;/open_now    = settled \& !hold \& clear;/' \
+	    rtl/ibf_link.sv > $(MUTANTS)/rtl/ibf_link_open.sv
+	@sed -e 's/^  ibf_link u_side_b (/  ibf_link_open u_side_b (/' formal/link_pair.sv > $(MUTANTS)/formal/link_pair_open.sv
+
+	@# check that each edit took, by the number of changed lines
+	@check() { count=$$(diff $$1 $$2 | grep -c '^[<>]'); \
+	    if [ $$count -ne $$3 ]; then echo "formal-mutants: $$2 has $$count changed lines, expected $$3"; exit 1; fi; }; \
+	    check rtl/ibf_sequencer.sv $(MUTANTS)/rtl/ibf_sequencer_guard0.sv 4 && \
+	    check rtl/ibf_sequencer.sv $(MUTANTS)/rtl/ibf_sequencer_guard1.sv 4 && \
+	    check rtl/ibf_egress.sv $(MUTANTS)/rtl/ibf_egress_capture.sv 5 && \
+	    check rtl/ibf_link.sv $(MUTANTS)/rtl/ibf_link_open.sv 4 && \
+	    check formal/link_pair.sv $(MUTANTS)/formal/link_pair_open.sv 2
+
+	@for task in $(MUTANT_TASKS); do \
+	    echo "formal-mutants: $$task"; \
+	    (cd $(MUTANTS)/formal && sby -f mutants.sby $$task > /dev/null) || \
+	        { tail -n 20 $(MUTANTS)/formal/mutants_$$task/logfile.txt; exit 1; }; \
+	    tail -n 1 $(MUTANTS)/formal/mutants_$$task/logfile.txt; \
+	done
+	@for task in guard_stuck guard_reach capture_bare; do \
+	    grep -q 'DONE (FAIL' $(MUTANTS)/formal/mutants_$$task/logfile.txt || \
+	        { echo "formal-mutants: $$task did not fail"; exit 1; }; \
+	done
+	@echo "formal-mutants: the survivors differ only as recorded in runs/r08_mutant_tests.rst"
