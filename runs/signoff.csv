@@ -6,16 +6,16 @@ ibf,bench_idle_start_ns,42273
 ibf,bench_latency_ns,476
 ibf,bench_load_end_ns,81103
 ibf,bench_load_start_ns,41273
-ibf,cell_area_um2,789104
+ibf,cell_area_um2,789023
 ibf,core_area_um2,2.32501e+06
 ibf,die_area_um2,2.39351e+06
-ibf,excepted_endpoints,4950
+ibf,excepted_endpoints,4912
 ibf,exceptions,22
-ibf,hold_slack_ns,0.070733
+ibf,hold_slack_ns,0.070224
 ibf,max_delays_ns,90.94
 ibf,period_ns,7.14
-ibf,power_mw,75.579
-ibf,setup_slack_ns,0.314642
+ibf,power_mw,75.4838
+ibf,setup_slack_ns,0.369219
 ibf,synth_cells,42021
-ibf,timed_endpoints,20323
-ibf,wire_length_um,2.38251e+06
+ibf,timed_endpoints,20304
+ibf,wire_length_um,2.37899e+06
