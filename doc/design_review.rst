@@ -181,3 +181,52 @@ Second review
      - A ``SET_SELECT`` write completes only when no bunch in flight uses
        the previous set.
      - ``switch``
+
+Findings after RTL freeze
+-------------------------
+
+These were found by proofs and probes on the frozen design. None changes a
+stated figure, and the RTL was left as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case
+     - severity
+     - disposition
+     - covered by
+   * - F-1
+     - Two phase 2 issues that follow each other at the phase end both see
+       the egress buffer's free slot, because the first one's drain has not
+       started. With exactly one free slot the second commit would be
+       refused without a count in ``KICK_DROP_COUNT``. The egress buffer
+       drains one frame per 8 ``rf_clk`` cycles, no slower than bunches are
+       produced, so no traffic of the bench fills it that far.
+     - minor
+     - open, listed in the README
+     - reasoning from the commit-guard proof (``runs/r08_mutant_tests.rst``),
+       not reproduced in simulation
+   * - F-2
+     - Three mutants survive the bench (``commit_guard_q`` stuck at 0,
+       ``capture_first`` unreset, the link's ``!peer_hold_seen`` term).
+     - minor
+     - the first and last move an issue or an opening by one cycle that the
+       specification leaves free, the second is equal at the ports
+     - ``make formal-mutants``
+   * - F-3
+     - The Liberty views carry no on-chip-variation derate. At the slow
+       corner the input hold of ``rx_data[0]`` reads 0.14 ns more slack in
+       the model than in the layout.
+     - minor
+     - stated in ``doc/integration.rst``
+     - ``make views-liberty``
+   * - F-4
+     - The flow's timing is more optimistic than sign-off's at some output
+       ports, by up to 22 ps, because the port budgets' reference register
+       is chosen once for both corners of a session.
+     - minor
+     - every such endpoint has at least 0.17 ns of sign-off slack, and the
+       flow's repairs keep 20 ps of setup and 50 ps of hold margin
+     - ``runs/r09_clean_rebuild.rst``
