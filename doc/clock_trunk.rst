@@ -152,68 +152,68 @@ gives the same figures, because its case analysis does not touch the tree.
      - fast skew (ns)
    * - MAC array
      - 2539
-     - 2.09 to 2.63
-     - 0.54
-     - 0.92 to 1.26
-     - 0.34
+     - 2.08 to 2.61
+     - 0.53
+     - 0.88 to 1.24
+     - 0.36
    * - coefficient store
      - 242
-     - 2.16 to 2.53
-     - 0.37
-     - 0.92 to 1.13
-     - 0.21
+     - 2.17 to 2.55
+     - 0.38
+     - 0.92 to 1.14
+     - 0.22
    * - sequencer and state
      - 89
-     - 2.11 to 2.44
-     - 0.33
-     - 0.91 to 1.07
-     - 0.15
+     - 2.12 to 2.46
+     - 0.34
+     - 0.92 to 1.08
+     - 0.16
    * - crossing buffers
      - 34
-     - 2.14 to 2.20
-     - 0.06
-     - 0.92 to 0.95
-     - 0.03
+     - 2.16 to 2.24
+     - 0.08
+     - 0.93 to 0.97
+     - 0.04
    * - behind fine gates only
      - 299
-     - 2.14 to 2.53
+     - 2.17 to 2.56
      - 0.39
-     - 0.94 to 1.10
+     - 0.95 to 1.12
      - 0.17
    * - ungated
      - 104
-     - 2.11 to 2.21
-     - 0.11
+     - 2.11 to 2.23
+     - 0.13
      - 0.92 to 0.96
-     - 0.05
+     - 0.04
    * - all of ``core_clk``
      - 3307
-     - 2.09 to 2.63
-     - 0.54
-     - 0.91 to 1.26
-     - 0.34
+     - 2.08 to 2.61
+     - 0.53
+     - 0.88 to 1.24
+     - 0.36
    * - ``rf_clk``
      - 656
-     - 1.16 to 1.58
-     - 0.42
-     - 0.47 to 0.66
-     - 0.19
+     - 1.14 to 1.55
+     - 0.41
+     - 0.47 to 0.65
+     - 0.18
    * - ``pclk``
      - 313
-     - 1.03 to 1.29
-     - 0.26
-     - 0.44 to 0.58
-     - 0.14
+     - 1.03 to 1.25
+     - 0.22
+     - 0.44 to 0.55
+     - 0.11
 
-The figures are from run r07 (``runs/r07_electrical_eco.rst``). Insertion
-meets its 2.7 ns target with 0.07 ns to spare, and skew meets 0.6 ns on
-``core_clk`` and 0.5 ns on ``rf_clk``. The four enable registers are clocked
-at 0.49 to 0.82 ns (slow) from the trunk and are not part of the region
-skew. The trunk reaches the MAC gate at about 0.66 ns, and the latest pins
-sit below two gating levels in the south-west of the array, about 1,000 um
-from their gate.
+The figures are from the clean rebuild of run r09
+(``runs/r09_clean_rebuild.rst``), which the release rebuild r10 repeated.
+Insertion meets its 2.7 ns target with 0.09 ns to spare, and skew meets
+0.6 ns on ``core_clk`` and 0.5 ns on ``rf_clk``. The four enable registers
+are clocked at 0.51 to 0.85 ns (slow) from the trunk and are not part of
+the region skew. The latest pins sit below two gating levels in the
+south-west of the array, about 1,000 um from their gate.
 
 Every register clock pin stays within the 150 ps of slew that sign-off
-allows at the typical corner. The electrical ECO needed a second pass for
-that: its first twin of one leaf sat between two far registers, and one of
-them still saw 175 ps.
+allows at the typical corner (92.5 ps worst in r09). The subtrees below the
+gates and their balancing are described in the clocking section of the
+specification.

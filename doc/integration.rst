@@ -101,7 +101,7 @@ Supply
 ``VDD`` and ``VSS`` are TopMetal1 stripes, 2.2 um wide, that run north to
 south over the whole core at a pitch of 75.6 um per net (28 ``VDD`` and 26
 ``VSS`` pin shapes, one of ``VDD`` shortened around the clock pin). Each
-stripe is a pin. The static drop of 0.13% measured at sign-off assumes that
+stripe is a pin. The static drop of 0.13% measured at sign-off (run r10) assumes that
 every TopMetal1 pin is fed. Connect each stripe from a TopMetal2 grid above
 it, with at least one via array on every stripe. A top grid that feeds only
 some stripes raises the drop inside the block, and that figure was not
@@ -121,18 +121,18 @@ Clocks
    * - ``core_clk``
      - 7.14 ns
      - 40 ns
-     - 2.09 to 2.63 ns
-     - 0.91 to 1.26 ns
+     - 2.08 to 2.61 ns
+     - 0.88 to 1.24 ns
    * - ``rf_clk``
      - 23.8 ns
      - 40 ns
-     - 1.16 to 1.58 ns
-     - 0.47 to 0.66 ns
+     - 1.14 to 1.55 ns
+     - 0.47 to 0.65 ns
    * - ``pclk``
      - 20 ns
      - 40 ns
-     - 1.03 to 1.29 ns
-     - 0.44 to 0.58 ns
+     - 1.03 to 1.25 ns
+     - 0.44 to 0.55 ns
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Insertion is the late arrival at the flop and SRAM
@@ -169,6 +169,42 @@ block.
 
 The block was signed off with an ``sg13g2_buf_4`` driving every input and
 10 fF on every output.
+
+The Liberty files agree with the layout's own timing on one input and one
+output path of each corner to within 0.06 ns, except the input hold at the
+slow corner, where the model reads 0.14 ns more slack than the layout
+(``make views-liberty``, run r10). The model carries no on-chip-variation
+derate. Keep 0.15 ns of extra hold margin on the block's inputs at the slow
+corner, or time the hold of the input paths with the netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - path
+     - check
+     - slack in the layout (ns)
+     - slack through the Liberty (ns)
+   * - slow
+     - ``rx_data[0]`` in
+     - setup, hold
+     - 12.866, 1.228
+     - 12.846, 1.369
+   * - slow
+     - ``tx_data[0]`` out
+     - setup, hold
+     - 11.885, 0.408
+     - 11.941, 0.384
+   * - fast
+     - ``rx_data[0]`` in
+     - setup, hold
+     - 13.309, 1.037
+     - 13.328, 1.070
+   * - fast
+     - ``tx_data[0]`` out
+     - setup, hold
+     - 12.191, 0.139
+     - 12.183, 0.167
 
 Resets
 ------

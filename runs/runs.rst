@@ -64,3 +64,27 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 789,104
+   * - `r08 <r08_mutant_tests.rst>`_
+     - proofs of the surviving mutants and of the core-rf bound at full length
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r09 <r09_clean_rebuild.rst>`_
+     - clean ``make signoff`` of fb8a828, SIGNOFF FAIL on ``record`` only
+     - +0.369
+     -
+     - +0.070
+     - 0
+     - 0 (kit deck), LVS clean
+     - 789,023
+   * - `r10 <r10_release.rst>`_
+     - clean ``make signoff`` of 55c782f and the release run, SIGNOFF PASS
+     - +0.369
+     -
+     - +0.070
+     - 0
+     - 0 (kit deck), LVS clean
+     - 789,023

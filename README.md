@@ -11,99 +11,116 @@ OpenROAD flow.
 
 ![Routed layout](runs/routed.png)
 
-The design is **signed off**: the whole sign-off run in both modes (r07)
-gave SIGNOFF PASS with 29 checks passing, and the project's own checks pass
-on the same final database. Both were run stage by stage on the layout that
-the committed scripts built; one clean `make signoff` from a new checkout
-has not yet been run in one piece (see Open).
+## Release 1.0
 
-## RTL freeze
+Release 1.0 is commit 55c782f. From a new clone of that commit with an
+empty build folder, one `make signoff` at the flow's pinned 8 threads
+rebuilt the layout, the views and every check in one piece (run r10,
+`runs/r10_release.rst`): `signoff run` gave SIGNOFF PASS in both modes, and
+the scan shift, the read-back of the views and every own check passed.
+`signoff run signoff/ibf.toml --release` then passed on the same build,
+with `signoff/pending` empty. The design is **signed off**.
 
-The RTL is frozen at commit 7fcd752 (`rtl/` has not changed since). The
-fixed outline is given under Floorplan in `doc/specification.rst`: die
-1948.32 x 1228.50 um, core 1928.16 x 1205.82 um. A later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit 7fcd752. The outline is fixed in the flow and in
+the specification: die 1948.32 x 1228.50 um, core 1928.16 x 1205.82 um.
 
 ## Targets and results
 
-Figures come from run r07 (`runs/r07_electrical_eco.rst`), on the layout
-that the flow of commit 501d4c9 built from the frozen RTL. Sign-off figures
-are from `signoff run` on that layout, the others from the project's own
-checks on the same final database.
+Every figure is from run r10 on commit 55c782f, unless the row names
+another run. Sign-off figures are from `signoff run`, the others from the
+project's own checks on the same final database.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cells | about 31,000 (limit 62,000) | 42,021 synthesized, with the 7 SRAMs | sign-off `size`, [r01](runs/r01_first_synthesis.rst) |
-| core_clk setup, slow corner, extracted | 0 ns | +0.315 ns | sign-off `slack` |
-| hold, both corners, both modes | 0 ns | +0.071 ns (fast corner) | sign-off `slack` |
+| core_clk setup, slow corner, extracted | 0 ns | +0.369 ns | sign-off `slack` |
+| hold, all corners, both modes | 0 ns | +0.070 ns (fast corner) | sign-off `slack` |
 | cycles per bunch, sustained | 32.5 | 31.97 | bench `+test=workload` |
 | latency, last rx word to first tx word | 566.4 ns | 476 ns paced | bench `workload` |
-| insertion delay, both corners | 2.7 ns | 2.627 ns slow (MAC region), 1.257 ns fast | `make check-clock` |
-| skew, core_clk and rf_clk | 0.6 ns, 0.5 ns | 0.540 ns, 0.416 ns (slow) | `make check-clock` |
+| insertion delay, both corners | 2.7 ns | 2.607 ns slow (MAC region), 1.243 ns fast | `make check-clock` |
+| skew, core_clk and rf_clk | 0.6 ns, 0.5 ns | 0.529 ns, 0.414 ns (slow) | `make check-clock` |
 | flops behind a clock gate | 90% | 91.4% | `make check-gating` |
 | idle power against full load | 15% | 6.4% | `make check-power` |
-| power at the workload, typical corner | | 75.6 mW | sign-off `power` |
-| static IR drop | 2% | 0.131% on VDD, 0.119% on VSS | sign-off `ir` |
-| utilization at the floorplan | 53% | 52.9% | `make check-floorplan` |
-| DRC (kit deck with extra rules), LVS | clean | clean, clean | sign-off `drc`, `lvs` |
-| clock-pin slew, typical corner | 150 ps | 112.2 ps worst, 0 of 4,270 pins over | sign-off `clocks` |
+| power at the workload, typical corner | | 75.5 mW | sign-off `power` |
+| static IR drop | 2% | 0.127% on VDD, 0.116% on VSS | sign-off `ir` |
+| die area (frozen outline) | 2,393,000 to 2,394,000 um2 | 2,393,511 um2 | sign-off `goals` |
+| utilization at the floorplan | 53% | 53.0% | `make check-floorplan` |
+| DRC (kit deck), LVS | clean | clean, clean | sign-off `drc`, `lvs` |
+| clock-pin slew, typical corner | 150 ps | 92.5 ps worst, 0 of 4,270 pins over | sign-off `clocks` |
+| hand-off views equal to the rebuilt ones | | LEF, 2 Liberty, 2 SDC equal | sign-off `rebuilt`, `make check-views` |
+| planted faults of the design | each caught | 4 of 4 | sign-off `faults` |
 
 The cell count is 36% over the estimate, with the design at its planned
 twelve lanes. Run r01 gives the cause: the MAC array alone maps to 31,000 to
 35,000 cells with the delay-driven mapping that meets 7.14 ns. Figures that
 involve SRAM pins at the fast corner, and the power figures, rest on the
 kit's SRAM views (the fast view at -55 C) and are estimates. The static drop
-is fed over every TopMetal1 block pin, which is how the block is fed at the
-top level.
+is fed over every TopMetal1 block pin, which is what `doc/integration.rst`
+asks of the top. A release run leaves out the DRC deck's extra rules on a
+block of over 10,000 cells. The full `make signoff` run before it ran them
+and passed.
 
-The worst setup path at the slow corner on the flow's extracted parasitics
-(`build/flow/reports/eco_fix_timing_func.txt`) runs inside one MAC lane:
+The flow's own timing reads 0.27 ns less setup slack than sign-off (+0.101
+against +0.369 ns) and 20 ps less hold. Run r09 traced the whole gap to
+the standard-cell Liberty: the flow reads the kit's views, whose input pins
+carry a capacitance range, and sign-off a copy in which the range is one
+value.
 
-```
-Startpoint: u_mac_array.g_group[2].u_group.g_lane[2].u_lane.operand_q[5]$_DFF_P_
-Endpoint: u_mac_array.g_group[2].u_group.g_lane[2].u_lane.addend_high[27]$_DFF_P_
-   2.543   launch clock at operand_q[5]/CLK
-   8.609   data arrival time
-   9.021   capture clock at addend_high[27]/CLK
-           slack +0.008 ns (the sign-off run reads +0.315 ns)
-```
+## Documents
+
+| document | content |
+|---|---|
+| `doc/specification.rst` | function, number formats, schedule, memories, clocks and clock plan, crossings, resets, floorplan, electrical repair rule |
+| `doc/interface.rst` | ports, port budgets, frames, APB register map |
+| `doc/integration.rst` | what the chip gives and takes: pins, supply feed, clocks, budgets, resets, test, keep-outs, views |
+| `doc/clock_trunk.rst` | the core_clk trunk plan with measured insertion and skew |
+| `doc/design_review.rst` | review findings and the findings after RTL freeze |
+| `views/` | the committed hand-off views (LEF, Liberty, SDC) |
+| `runs/runs.rst` | the table of runs and a record of each |
 
 ## What is closed and what is open
 
 Closed:
-- specification, interface and review table (`doc/`), with the fixed outline
+- specification, interface, integration guide and review table (`doc/`)
 - bit-exact reference model with its tests (`model/`, `tests/test_model.py`)
 - the whole RTL (`rtl/`), frozen, with its testbench of twelve runs (`tb/`)
-- the crossing-link proof and the kick-drop proof (`make formal`, `make formal-kick`)
+- the crossing-link proof, the kick-drop proof, the core-rf settling bound
+  at full transfer lengths (`make formal-long-full`, 19 minutes), and the
+  proofs of what the three surviving mutants change (`make
+  formal-mutants`, 12 minutes)
 - scan: eight chains stitched by location, each ending on a flop with a
-  reset, and the shift simulation of the final netlist (`make scan-shift`)
-- the planned core_clk trunk with four regional gates, and insertion and
-  skew within their targets at both corners (`doc/clock_trunk.rst`)
-- routing, antennas, fill, GDS, and the hand-off views (`make views`)
-- the whole sign-off run (r07), SIGNOFF PASS: lock, design, bench, coverage, mutants,
-  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-  routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
-  electrical, constrained, sdc, exceptions, goals; its figures are recorded
-  in `runs/signoff.csv`
-- the own checks: floorplan, insertion and skew, gated share, idle power,
-  four-state run, each seen failing on a bad input (`make signoff-own-bad`)
+  reset, and the shift simulation of the final netlist
+- the planned core_clk trunk with four regional gates, with insertion and
+  skew within their targets at both corners
+- the fixed outline in the flow, scan enables buffered after gate cloning,
+  and electrical ECO triggers derived from sign-off limits (r09)
+- one clean `make signoff` (r10) with SIGNOFF PASS, every own script
+  passing, and the release run
+- the hand-off views, read back and committed, and four planted faults of
+  the design's own hazards, each caught by a named check
 
 Open (`signoff/pending` is empty):
-- `make signoff` as one clean rebuild from a new checkout has not been run.
-  The r07 layout was built by the committed scripts stage by stage (the
-  stages after the clock tree ran by hand, in the order the Makefile gives,
-  while the clock-tree stage was being changed for a variant). The
-  clock-tree stage gave the same figures twice from the same inputs at 8
-  threads, but a rebuild of the whole layout has not been compared.
+- Three mutants still survive the bench. None changes a behaviour that the
+  specification states: two move an issue or a link opening by one cycle
+  that it leaves free, one is equal at the ports
+  (`runs/r08_mutant_tests.rst`). The bench and the mutant draw are
+  unchanged.
+- Two phase 2 issues that follow each other could, with exactly one free
+  slot in the egress buffer, lose the second commit without a count in
+  `KICK_DROP_COUNT` (finding F-1 in `doc/design_review.rst`). It was found
+  by reasoning and not reproduced. The RTL is frozen and was not changed.
+- The Liberty views carry no on-chip-variation derate: the slow input hold
+  reads 0.14 ns more slack in the model than in the layout (F-3).
 
 Noticed and left:
-- After the fine-gate clones were added, 23 scan-enable nets carry 9 to 27
-  loads, because the scan-enable buffering ran before the cloning. Sign-off
-  does not count them, since scan_en is constant in both modes. The
-  clock-tree stage should buffer scan_en after cloning at the next
-  floorplan change (run r06 describes a routed variant that did).
-- Three mutants survive the bench (`runs/r05_mutant_survivors.rst`).
-- The core-rf settling proof (`make formal-long`) uses shortened transfers.
+- The flow's timing is more optimistic than sign-off's at some output ports
+  by up to 22 ps (F-4), with at least 0.17 ns of sign-off slack there.
+- The fast-corner SRAM views are at -55 C against the cells' -40 C.
+- Neither DRC run of r10 checked metal density (sign-off notes "density
+  was not checked").
+- The clock pins of some cloned fine gates see up to 0.35 ns of slew at the
+  slow corner in the flow's timing (r07 database). Sign-off's 150 ps limit
+  applies to register clock pins, which all meet it.
 
 ## Tools
 
@@ -119,8 +136,11 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, and the early sign-off of the constraints on the placed database |
 | `make bench` | builds the testbench with Verilator and makes its twelve runs |
 | `make final` | the flow from synthesis through placement, the clock tree, routing, the ECO stages and the GDS (`build/flow/final.gds`) |
-| `make views` | GDS, LEF, netlist, Liberty and SPEF of each corner (one session a corner) and the SDC of both modes, in `build/flow/views` |
-| `make signoff` | the whole flow, `signoff run` in both modes, the scan shift of the final netlist, the own checks and each own check's bad input |
+| `make views` | LEF, netlist, GDS, Liberty and SPEF of each corner (one session a corner) and the stand-alone SDC of both modes, in `build/flow/views` |
+| `make check-views` | reads both modes' SDC back on the netlist at both corners and checks the LEF (`check-views-bad` shows each failing) |
+| `make signoff` | the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input |
 | `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
+| `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. A whole `make signoff`
+took about 2 hours on 8 threads in r10.
