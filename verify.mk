@@ -139,7 +139,7 @@ formal-mutants:
 	@sed -e 's/^  ibf_link u_side_b (/  ibf_link_open u_side_b (/' formal/link_pair.sv > $(MUTANTS)/formal/link_pair_open.sv
 
 	@# check that each edit took, by the number of changed lines
-	@check() { count=$$(diff $$1 $$2 | grep -c '^[<>]'); \
+	@check() { count=$$( (diff $$1 $$2 || true) | grep -c '^[<>]' || true); \
 	    if [ $$count -ne $$3 ]; then echo "formal-mutants: $$2 has $$count changed lines, expected $$3"; exit 1; fi; }; \
 	    check rtl/ibf_sequencer.sv $(MUTANTS)/rtl/ibf_sequencer_guard0.sv 4 && \
 	    check rtl/ibf_sequencer.sv $(MUTANTS)/rtl/ibf_sequencer_guard1.sv 4 && \
