@@ -218,32 +218,38 @@ VIEWS := $(FLOW)/views
 VIEWS_WORK := $(VIEWS)_work
 VIEWS_ENV := VIEWS_IN=$(FLOW) VIEWS_OUT=$(VIEWS)
 VIEWS_INPUTS := $(FLOW)/final.odb $(FLOW)/final.slow.spef $(FLOW)/final.fast.spef $(FLOW)/final.v $(FLOW)/final.gds \
-    flow/views.tcl flow/views_corner.tcl flow/views_budgets.tcl flow/views_sdc.tcl flow/views_sdc_merge.tcl $(SDC_FILES)
+    flow/views.tcl flow/views_corner.tcl flow/views_budgets.tcl flow/views_lef_obs.py flow/views_sdc.tcl flow/views_sdc_write.tcl \
+    flow/views_path_layout.tcl flow/views_path_model.tcl flow/views_liberty_fold.py $(SDC_FILES)
 
-# Committed: ibf.lef, the two Liberty files and the two SDC files
-VIEW_FILES := ibf.gds ibf.lef ibf.v ibf_slow.lib ibf_fast.lib ibf_slow.spef ibf_fast.spef ibf_func.sdc ibf_shift.sdc
+# Committed: ibf.lef, the four Liberty files and the four SDC files
+VIEW_SDC := ibf_func_slow.sdc ibf_func_fast.sdc ibf_shift_slow.sdc ibf_shift_fast.sdc
+VIEW_LIB := ibf_slow.lib ibf_slow_min.lib ibf_fast.lib ibf_fast_min.lib
+VIEW_FILES := ibf.gds ibf.lef ibf.v ibf_slow.spef ibf_fast.spef $(VIEW_LIB) $(VIEW_SDC)
 
-.PHONY: check-views check-views-bad views-liberty
+.PHONY: check-views check-views-bad views-liberty views-liberty-bad lef-trial
 
 # One timing session a corner for the Liberty, and one a mode and corner for
 # the port budgets, which the sign-off also places one corner a session
 views: final
 	$(call step,views,$(VIEWS_INPUTS),$(addprefix $(VIEWS)/,$(VIEW_FILES)),\
-	    CORNER=slow $(VIEWS_ENV) $(OPENROAD) flow/views.tcl && CORNER=fast $(VIEWS_ENV) $(OPENROAD) flow/views.tcl && \
 	    for mode in func shift; do \
 	        MODE=$$mode CORNER=slow $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl && \
 	        MODE=$$mode CORNER=fast $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl && \
-	        MODE=$$mode $(VIEWS_ENV) $(OPENROAD) flow/views_sdc_merge.tcl || exit 1; \
-	    done)
+	        MODE=$$mode $(VIEWS_ENV) $(OPENROAD) flow/views_sdc_write.tcl || exit 1; \
+	    done && \
+	    CORNER=slow $(VIEWS_ENV) $(OPENROAD) flow/views.tcl && \
+	    python3 flow/views_lef_obs.py --abstract $(VIEWS)/ibf.lef --out $(VIEWS)/ibf.lef \
+	        --tech $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef && \
+	    CORNER=fast $(VIEWS_ENV) $(OPENROAD) flow/views.tcl)
 	@missing=""; for file in $(VIEW_FILES); do [ -s $(VIEWS)/$$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "views: FAILED, missing or empty:$$missing"; exit 1; fi
-	@for corner in slow fast; do \
-	    grep -qE 'cell \("?ibf"?\)' $(VIEWS)/ibf_$$corner.lib || { echo "views: FAILED, no ibf cell in ibf_$$corner.lib"; exit 1; }; \
+	@for lib in $(basename $(VIEW_LIB)); do \
+	    grep -qE 'cell \("?ibf"?\)' $(VIEWS)/$$lib.lib || { echo "views: FAILED, no ibf cell in $$lib.lib"; exit 1; }; \
 	done
 	@echo "views: $(words $(VIEW_FILES)) views in $(VIEWS)"
 
-# Both modes' constraints read back on the netlist at both corners, and the
-# LEF against the netlist, the interface and the floorplan
+# Each mode's constraints read back on the netlist at their own corner, and
+# the LEF against the netlist, the interface and the floorplan
 check-views: views
 	@mkdir -p $(VIEWS_WORK)
 	@failed=""; \
@@ -258,13 +264,14 @@ check-views: views
 	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
 	echo "check-views: PASS"
 
-# A changed port budget, a port missing from the constraints and a LEF
-# without a pin and with the wrong height must each fail
+# A changed port budget, a port missing from the constraints, a Tcl variable
+# in the constraints and a LEF without a pin and with the wrong height must
+# each fail
 check-views-bad: views
 	@mkdir -p $(VIEWS_WORK)
 	@echo "check-views-bad: rx_data[3] given its raw budget of 9.5 ns at the slow corner must fail"
 	@sed '0,/-max [0-9.]* \[get_ports {rx_data\[3\]}\]/s//-max 9.5000 [get_ports {rx_data[3]}]/' \
-	    $(VIEWS)/ibf_func.sdc > $(VIEWS_WORK)/ibf_func_bad_budget.sdc
+	    $(VIEWS)/ibf_func_slow.sdc > $(VIEWS_WORK)/ibf_func_bad_budget.sdc
 	@if SDC=$(VIEWS_WORK)/ibf_func_bad_budget.sdc MODE=func CORNER=slow $(VIEWS_ENV) \
 	        $(OPENROAD) flow/views_sdc_check.tcl > $(VIEWS_WORK)/bad_budget.log 2>&1; then \
 	    tail -n 5 $(VIEWS_WORK)/bad_budget.log; echo "check-views-bad: FAILED, the readback passed"; exit 1; fi
@@ -272,7 +279,7 @@ check-views-bad: views
 	@grep -qF "FAIL input delay of rx_data[3] (rf_clk, max) is 9.5000 ns" $(VIEWS_WORK)/bad_budget.log || \
 	    { tail -n 12 $(VIEWS_WORK)/bad_budget.log; echo "check-views-bad: FAILED for another reason"; exit 1; }
 	@echo "check-views-bad: rx_valid renamed to rx_vld in the constraints must fail"
-	@sed 's/{rx_valid}/{rx_vld}/' $(VIEWS)/ibf_func.sdc > $(VIEWS_WORK)/ibf_func_bad_port.sdc
+	@sed 's/{rx_valid}/{rx_vld}/' $(VIEWS)/ibf_func_slow.sdc > $(VIEWS_WORK)/ibf_func_bad_port.sdc
 	@if SDC=$(VIEWS_WORK)/ibf_func_bad_port.sdc MODE=func CORNER=slow $(VIEWS_ENV) \
 	        $(OPENROAD) flow/views_sdc_check.tcl > $(VIEWS_WORK)/bad_port.log 2>&1; then \
 	    tail -n 5 $(VIEWS_WORK)/bad_port.log; echo "check-views-bad: FAILED, the readback passed"; exit 1; fi
@@ -280,6 +287,14 @@ check-views-bad: views
 	@grep -qF "input delay of rx_valid (rf_clk, max) is missing" $(VIEWS_WORK)/bad_port.log && \
 	    grep -q "port 'rx_vld' not found" $(VIEWS_WORK)/bad_port.log || \
 	    { tail -n 12 $(VIEWS_WORK)/bad_port.log; echo "check-views-bad: FAILED for another reason"; exit 1; }
+	@echo "check-views-bad: constraints that set a Tcl variable must fail"
+	@sed '/^# Port delays$$/a set ibf_corner slow' $(VIEWS)/ibf_func_slow.sdc > $(VIEWS_WORK)/ibf_func_bad_plain.sdc
+	@if SDC=$(VIEWS_WORK)/ibf_func_bad_plain.sdc MODE=func CORNER=slow $(VIEWS_ENV) \
+	        $(OPENROAD) flow/views_sdc_check.tcl > $(VIEWS_WORK)/bad_plain.log 2>&1; then \
+	    tail -n 5 $(VIEWS_WORK)/bad_plain.log; echo "check-views-bad: FAILED, the readback passed"; exit 1; fi
+	@grep -F "is not plain SDC" $(VIEWS_WORK)/bad_plain.log
+	@grep -qF "is not plain SDC: set ibf_corner slow" $(VIEWS_WORK)/bad_plain.log || \
+	    { tail -n 12 $(VIEWS_WORK)/bad_plain.log; echo "check-views-bad: FAILED for another reason"; exit 1; }
 	@echo "check-views-bad: a LEF without tx_valid and 1200 um high must fail"
 	@sed -e 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 1200 ;/' -e '/^  PIN tx_valid$$/,/^  END tx_valid$$/d' \
 	    $(VIEWS)/ibf.lef > $(VIEWS_WORK)/ibf_bad.lef
@@ -292,10 +307,40 @@ check-views-bad: views
 	    { cat $(VIEWS_WORK)/bad_lef.log; echo "check-views-bad: FAILED for another reason"; exit 1; }
 	@echo "check-views-bad: rejected as expected"
 
-# Slack of one input and one output path through each Liberty against the
-# layout's own, with the hand-off budgets (a report, not a pass or fail)
+# The hand-off LEF in a trial top with a TopMetal2 grid and a route to every
+# signal pin
+LEF_TRIAL := $(VIEWS_WORK)/lef_trial
+lef-trial: views
+	@mkdir -p $(LEF_TRIAL)
+	@echo "lef-trial: $(VIEWS)/ibf.lef in a trial top, log in $(LEF_TRIAL)/lef_trial.log"
+	@TRIAL_LEF=$(VIEWS)/ibf.lef TRIAL_LIB=$(VIEWS)/ibf_slow.lib TRIAL_OUT=$(LEF_TRIAL) \
+	    timeout 1200 $(OPENROAD) flow/lef_trial.tcl > $(LEF_TRIAL)/lef_trial.log 2>&1; \
+	status=$$?; grep "^lef-trial: " $(LEF_TRIAL)/lef_trial.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^lef-trial: PASS, " $(LEF_TRIAL)/lef_trial.log; then \
+	    tail -n 20 $(LEF_TRIAL)/lef_trial.log; echo "lef-trial: FAIL, exit status $$status"; exit 1; fi
+
+# Every func-mode port path through both Liberty views of each corner
+# against the layout's own timing, with the hand-off drivers and budgets
 views-liberty: views
 	$(VIEWS_ENV) python3 flow/checks/views_liberty.py
+
+# The Liberty as write_timing_model writes it, without the fold, must fail on
+# the input hold of rx_data[0] at the slow corner
+views-liberty-bad: views
+	@mkdir -p $(VIEWS_WORK)
+	@for corner in slow fast; do \
+	    LIBERTY_FOLD=off CORNER=$$corner VIEWS_IN=$(FLOW) VIEWS_OUT=$(VIEWS_WORK)/unfolded \
+	        $(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/unfolded_$$corner.log 2>&1 || \
+	        { tail -n 12 $(VIEWS_WORK)/unfolded_$$corner.log; echo "views-liberty-bad: FAILED, no unfolded Liberty at $$corner"; exit 1; }; \
+	done
+	@if $(VIEWS_ENV) python3 flow/checks/views_liberty.py --liberty-dir $(VIEWS_WORK)/unfolded --tag _unfolded \
+	        > $(VIEWS_WORK)/liberty_unfolded.log 2>&1; then \
+	    cat $(VIEWS_WORK)/liberty_unfolded.log; echo "views-liberty-bad: FAILED, the check passed"; exit 1; fi
+	@grep -E "^FAIL" $(VIEWS_WORK)/liberty_unfolded.log | head -n 5
+	@awk -F'\t' '$$1 == "slow" && $$2 == "rx_data[0]" && $$5 == "input hold" && $$8 > 0.1 { found = 1 } END { exit !found }' \
+	    $(VIEWS_WORK)/liberty_ports_func_unfolded.tsv || \
+	    { tail -n 12 $(VIEWS_WORK)/liberty_unfolded.log; echo "views-liberty-bad: FAILED for another reason"; exit 1; }
+	@echo "views-liberty-bad: rejected as expected"
 
 # ---------------------------------------------------------------------------
 # Own sign-off checks: clock regions, gated flops, idle power, four-state reset
@@ -428,10 +473,16 @@ signoff-own-bad:
 SIGNOFF_RUN := build/signoff-runs/full
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-run scan-shift-final signoff-own-bad
+.PHONY: signoff signoff-run scan-shift-final signoff-own-bad timing-excerpt
 
 signoff-run: final
 	signoff run signoff/ibf.toml -j 8 --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
+
+# Worst endpoints of the sign-off run for its record, as runs/RUN_timing.rst
+timing-excerpt:
+	@test -n "$(RUN)" || { echo "timing-excerpt: give the run's name, make timing-excerpt RUN=rNN"; exit 1; }
+	python3 flow/timing_excerpt.py $(SIGNOFF_RUN) --name $(RUN) --commit $$(git rev-parse --short HEAD) \
+	    --out runs/$(RUN)_timing.rst
 
 scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_ODB=$(FLOW)/final.odb SCAN=build/scan-final
@@ -441,7 +492,8 @@ scan-shift-final: final
 # sign-off run compares them with the committed ones.
 signoff: views
 	@failed=""; \
-	for target in scan-shift-final check-views check-views-bad views-liberty signoff-run signoff-own signoff-own-bad; do \
+	for target in scan-shift-final check-views check-views-bad lef-trial views-liberty views-liberty-bad signoff-run signoff-own \
+	        signoff-own-bad; do \
 	    echo "signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

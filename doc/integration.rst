@@ -12,8 +12,8 @@ Hand-off views
 
 ``make views`` writes every view into ``build/flow/views`` from the final
 database, one timing session for each corner. The LEF, the Liberty files and
-the SDC of both modes are also committed in ``views/``, and sign-off checks
-that the committed files equal the rebuilt ones.
+the SDC files are also committed in ``views/``, and sign-off checks that the
+committed files equal the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,17 @@ that the committed files equal the rebuilt ones.
    * - abstract
      - ``ibf.lef``
      - yes
-   * - timing, slow corner (1.08 V, 125 C)
-     - ``ibf_slow.lib``
+   * - timing, slow corner (1.08 V, 125 C), max and min analysis
+     - ``ibf_slow.lib``, ``ibf_slow_min.lib``
      - yes
-   * - timing, fast corner (1.32 V, -40 C)
-     - ``ibf_fast.lib``
+   * - timing, fast corner (1.32 V, -40 C), max and min analysis
+     - ``ibf_fast.lib``, ``ibf_fast_min.lib``
      - yes
-   * - constraints, functional and shift modes
-     - ``ibf_func.sdc``, ``ibf_shift.sdc``
+   * - constraints, functional mode, per corner
+     - ``ibf_func_slow.sdc``, ``ibf_func_fast.sdc``
+     - yes
+   * - constraints, shift mode, per corner
+     - ``ibf_shift_slow.sdc``, ``ibf_shift_fast.sdc``
      - yes
    * - netlist
      - ``ibf.v``
@@ -43,24 +46,40 @@ that the committed files equal the rebuilt ones.
      - ``ibf_slow.spef``, ``ibf_fast.spef``
      - no
 
-The SDC files source nothing else and name only ports and clocks. The
-block's budgets count from the mean clock arrival at its port registers,
-which moves with the corner, so each file holds the port delays of both
-corners as plain numbers against the ideal edge at the clock pin. Set the
-Tcl variable ``ibf_corner`` to ``slow`` or ``fast`` before you read a file,
-and time each corner in a session of its own. ``make check-views`` reads
-both files back on ``ibf.v`` with the kit's Liberty at both corners and
-compares every budget with the source constraints.
+Each SDC file is plain SDC for one mode at one corner, with no variable,
+condition or procedure, and names only ports and clocks. The block's budgets
+count from the mean clock arrival at its port registers, which moves with the
+corner, so each file holds that corner's port delays as plain numbers against
+the ideal edge at the clock pin. Read the file of the corner that you time.
+``make check-views`` reads each file back on ``ibf.v`` with the kit's Liberty
+of its own corner, rejects any statement that is not a literal SDC command,
+and compares every budget with the source constraints.
 
-The Liberty files are written without a driving cell on the ports, so the
-top adds its own drivers once. ``make views-liberty`` times one input and
-one output path through each Liberty file and through the layout with the
-same drivers and budgets. The figures of the last run are under Port
-budgets below.
+Each corner has two Liberty files. Read ``ibf_CORNER.lib`` for max analysis
+and ``ibf_CORNER_min.lib`` for min analysis (``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA), because one clock-to-output table cannot
+be both as late and as early as the layout. ``write_timing_model`` sets the
+on-chip-variation derate aside and folds the clock latency, taken at zero
+slew on the clock port, into every check, so its model alone is optimistic.
+The views step therefore times every port path of the layout and of that
+model with the hand-off drivers and budgets, and shifts each setup, hold and
+clock-to-output table by the slack that the model gained, plus 1 ps. The
+files carry no driving cell on the ports, so the top adds its own drivers
+once. Because the shift is calibrated with an ``sg13g2_buf_4`` on every
+input and 10 fF on every output, it is exact only near that drive and load.
 
-The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole outline.
-Pins are reached only at their own shapes on the die edge, and the supply
-only from above TopMetal1.
+The LEF obstructs Metal1 to Metal5 and TopMetal1 over the outline except
+around the pins. Each signal pin has a corridor free of obstruction that
+runs from the die edge along the pin's track, as wide as the pin plus
+0.21 um on each side and 0.21 um deeper than the pin. A pin can be reached
+only straight along its track from outside the outline. Each TopMetal1
+supply stripe is a pin and is kept 1.64 um clear, so the top's TopMetal2
+grid can drop vias anywhere along it. ``make lef-trial`` places the block
+from its LEF and Liberty in a trial top 200 um larger on each side, routes a
+net from a top pin to every signal pin and feeds every stripe from a
+TopMetal2 grid of 4 um lines. It fails on any overflow, routing violation,
+unconnected pin, unfed stripe, or top wire that touches an obstruction of
+its own layer.
 
 Pins
 ----
@@ -170,41 +189,19 @@ block.
 The block was signed off with an ``sg13g2_buf_4`` driving every input and
 10 fF on every output.
 
-The Liberty files agree with the layout's own timing on one input and one
-output path of each corner to within 0.06 ns, except the input hold at the
-slow corner, where the model reads 0.14 ns more slack than the layout
-(``make views-liberty``, run r10). The model carries no on-chip-variation
-derate. Keep 0.15 ns of extra hold margin on the block's inputs at the slow
-corner, or time the hold of the input paths with the netlist and SPEF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - path
-     - check
-     - slack in the layout (ns)
-     - slack through the Liberty (ns)
-   * - slow
-     - ``rx_data[0]`` in
-     - setup, hold
-     - 12.866, 1.228
-     - 12.846, 1.369
-   * - slow
-     - ``tx_data[0]`` out
-     - setup, hold
-     - 11.885, 0.408
-     - 11.941, 0.384
-   * - fast
-     - ``rx_data[0]`` in
-     - setup, hold
-     - 13.309, 1.037
-     - 13.328, 1.070
-   * - fast
-     - ``tx_data[0]`` out
-     - setup, hold
-     - 12.191, 0.139
-     - 12.183, 0.167
+``make views-liberty`` compares all 345 constrained functional-mode port
+paths at both corners, setup and hold, through the Liberty files and through
+the layout's own timing, and fails where the model is more than 5 ps
+optimistic. In run r11 no path was optimistic and the model was at most
+1.1 ps pessimistic. The model as ``write_timing_model`` writes it, without
+the shift, was up to 0.25 ns optimistic in input setup, 0.23 ns in input
+hold and 2.0 ns in the recovery of the reset inputs at the slow corner
+(``make views-liberty-bad``). If you read the max file alone, output hold
+is up to 74 ps optimistic (``scan_out[3]``, slow corner). The reset
+assertion paths of ``core_rst_n``, ``presetn`` and ``rf_rst_n`` end inside
+the block without a clock and have no arc, so the top does not time them.
+Shift-mode port paths are not in the Liberty files, which are written in
+functional mode.
 
 Resets
 ------
@@ -262,8 +259,49 @@ the resets high while shifting.
 Keep-outs and routing over the block
 ------------------------------------
 
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply,
-and its LEF obstructs those layers over the whole outline. TopMetal2 is
-free over the block for the top's power grid. Keep other top-level wiring
-off TopMetal1 and below inside the outline, and leave the pin tracks at the
-edges clear for 2 um.
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply.
+TopMetal2 is free over the block for the top's power grid. Keep other
+top-level wiring off TopMetal1 and below inside the outline, and reach each
+signal pin only along its corridor.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill, and sign-off does not check the
+kit's density rules on it. Measured with the kit's ``density.drc`` on the
+block's GDS alone (run r10), every global density is below the kit's
+minimum, and the Metal2 to Metal5 windows of 800 x 800 um fail the
+coverage rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - block density
+     - kit rule
+   * - Activ
+     - 33.1%
+     - 35 to 55% (AFil.g, AFil.g1)
+   * - GatPoly
+     - 21.7%
+     - at least 15% (GFil.g)
+   * - Metal1
+     - 26.2%
+     - 35 to 60% (M1.j, M1.k)
+   * - Metal2 to Metal5
+     - 13.3 to 18.2%
+     - 35 to 60% (Mn.j, Mn.k), 25 to 75% in any 800 x 800 um window (MnFil.h, MnFil.k)
+   * - TopMetal1
+     - 5.7%
+     - 25 to 70% (TM1.c, TM1.d)
+   * - TopMetal2
+     - 0%
+     - 25 to 70% (TM2.c, TM2.d)
+
+Run the kit's fill over the whole chip, the block's outline included, before
+the chip's density check. Fill inside the outline must keep the spacing of
+each layer to the block's shapes, so read the block's GDS, not its LEF,
+when you fill. Fill shapes in the block's outline on Metal1 to Metal5 add
+coupling to its signal nets that its sign-off did not include. Keep fill
+there floating and at the kit's default spacing, and time the block's
+ports again with the filled parasitics if your margin is small.

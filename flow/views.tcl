@@ -5,16 +5,57 @@ source flow/views_corner.tcl
 # Read the constraints without their port drivers
 # write_timing_model would count the clock port's driving cell into every
 # arc, and set_drive 0 leaves a driving cell in place, so the drivers are
-# never set here and the top adds its own.
+# only recorded here and set once the model is written.
+set drivers {}
 rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
+proc set_driving_cell {args} { lappend ::drivers $args }
 read_sdc constraints/ibf_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
-write_timing_model -library_name ibf_$corner -cell_name ibf $views/ibf_$corner.lib
+# Write the model, unfolded where LIBERTY_FOLD is off
+# write_timing_model sets the derates aside and folds the clock latency, at
+# zero slew on the clock port, into every check, so the unfolded model is
+# optimistic at most ports. With LIBERTY_FOLD=off the Liberty is the
+# release 1.0 one.
+set fold [expr {![info exists ::env(LIBERTY_FOLD)] || $::env(LIBERTY_FOLD) ne "off"}]
+set unfolded [expr {$fold ? "$work/ibf_${corner}_unfolded.lib" : "$views/ibf_$corner.lib"}]
+write_timing_model -library_name ibf_$corner -cell_name ibf $unfolded
 file copy -force $flow/final.$corner.spef $views/ibf_$corner.spef
-puts "views: wrote $views/ibf_$corner.lib and ibf_$corner.spef"
+
+if {$fold} {
+    set handoff $views/ibf_func_$corner.sdc
+    if {![file exists $handoff]} {
+        error "views: $handoff is missing, write the hand-off constraints before the Liberty"
+    }
+
+    # Time every port path of the layout with its drivers
+    foreach driver $drivers {
+        set_driving_cell {*}$driver
+    }
+    set port_paths_proc_only 1
+    source flow/views_path_layout.tcl
+    write_port_paths $work/liberty_fold_layout_$corner.tsv
+
+    # Time the same paths through the unfolded model in a top
+    set ::env(CORNER) $corner
+    set ::env(VIEWS_OUT) $views
+    set ::env(LIBERTY) $unfolded
+    set ::env(NETLIST) $flow/final.v
+    set ::env(PORT_PATHS) $work/liberty_fold_model_$corner.tsv
+    exec sta -no_init -exit flow/views_path_model.tcl >& $work/liberty_fold_model_$corner.log
+
+    # Shift each arc by the slack the model gains over the layout
+    # The setup view is read for max analysis and the hold view for min.
+    foreach {side liberty name} [list max $views/ibf_$corner.lib ibf_$corner min $views/ibf_${corner}_min.lib ibf_${corner}_min] {
+        puts [exec python3 flow/views_liberty_fold.py --liberty $unfolded --side $side --library-name $name \
+            --layout $work/liberty_fold_layout_$corner.tsv --model $work/liberty_fold_model_$corner.tsv \
+            --sdc $handoff --out $liberty]
+    }
+    puts "views: wrote $views/ibf_$corner.lib, ibf_${corner}_min.lib and ibf_$corner.spef"
+} else {
+    puts "views: wrote $views/ibf_$corner.lib, unfolded, and ibf_$corner.spef"
+}
 
 # Corner-free views, once
 if {$corner eq "slow"} {

@@ -5,12 +5,60 @@ set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/flo
 set netlist $views/ibf.v
 source flow/views_corner.tcl
 source flow/views_budgets.tcl
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$views/ibf_$mode.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$views/ibf_${mode}_$corner.sdc"}]
 set label "$mode $corner"
 set failures 0
 
+# Check that the file is plain SDC
+# A top's tools read it as it is, so every statement must be an SDC command
+# with literal values: no variable, condition or procedure.
+set sdc_commands {
+    current_design create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+    set_clock_transition set_propagated_clock set_clock_groups set_input_delay set_output_delay
+    set_false_path set_multicycle_path set_max_delay set_min_delay set_case_analysis set_load
+    set_driving_cell set_input_transition set_timing_derate set_max_transition set_max_capacitance
+    set_max_fanout set_disable_timing set_clock_sense set_sense set_units
+}
+set object_commands {list get_ports get_clocks get_pins get_cells get_nets all_inputs all_outputs all_registers all_clocks}
+set in [open $sdc]
+set text [read $in]
+close $in
+set statement ""
+set number 0
+set plain_failures 0
+foreach line [split $text "\n"] {
+    incr number
+    if {$statement eq ""} {
+        set first_line $number
+    }
+    if {[regexp {\\$} $line]} {
+        append statement [string range $line 0 end-1] " "
+        continue
+    }
+    append statement $line
+    set statement [string trim $statement]
+    if {$statement ne "" && ![string match "#*" $statement]} {
+        set command [lindex [split $statement] 0]
+        set unknown {}
+        foreach {match name} [regexp -all -inline {\[([A-Za-z_]\w*)[\s\]]} $statement] {
+            if {$name ni $object_commands} {
+                lappend unknown $name
+            }
+        }
+        if {$command ni $sdc_commands || [string first "\$" $statement] >= 0 || [llength $unknown]} {
+            puts "$label: FAIL line $first_line of [file tail $sdc] is not plain SDC: [string range $statement 0 79]"
+            incr plain_failures
+        }
+    }
+    set statement ""
+}
+if {$plain_failures} {
+    incr failures
+} else {
+    puts "$label: [file tail $sdc] is plain SDC"
+}
+
 # Read the constraints and keep the messages
-set ::ibf_corner $corner
 utl::teeStringBegin
 set read_error [catch {read_sdc $sdc} message]
 set messages [utl::teeStringEnd]

@@ -142,9 +142,25 @@ committed = "views/ibf_fast.lib"
 built = "$layout/views/ibf_fast.lib"
 
 [[rebuilt]]
-committed = "views/ibf_func.sdc"
-built = "$layout/views/ibf_func.sdc"
+committed = "views/ibf_slow_min.lib"
+built = "$layout/views/ibf_slow_min.lib"
 
 [[rebuilt]]
-committed = "views/ibf_shift.sdc"
-built = "$layout/views/ibf_shift.sdc"
+committed = "views/ibf_fast_min.lib"
+built = "$layout/views/ibf_fast_min.lib"
+
+[[rebuilt]]
+committed = "views/ibf_func_slow.sdc"
+built = "$layout/views/ibf_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/ibf_func_fast.sdc"
+built = "$layout/views/ibf_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/ibf_shift_slow.sdc"
+built = "$layout/views/ibf_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/ibf_shift_fast.sdc"
+built = "$layout/views/ibf_shift_fast.sdc"

@@ -1553,15 +1553,275 @@ MACRO ibf
     LAYER Metal1 ;
      RECT  0 0 1948.32 1228.5 ;
     LAYER Metal2 ;
-     RECT  0 0 1948.32 1228.5 ;
+     RECT  0 0 793.13 0.93 ;
+     RECT  793.75 0 795.53 0.93 ;
+     RECT  796.15 0 797.93 0.93 ;
+     RECT  798.55 0 800.33 0.93 ;
+     RECT  800.95 0 802.73 0.93 ;
+     RECT  803.35 0 805.13 0.93 ;
+     RECT  805.75 0 807.53 0.93 ;
+     RECT  808.15 0 809.93 0.93 ;
+     RECT  810.55 0 812.33 0.93 ;
+     RECT  812.95 0 814.73 0.93 ;
+     RECT  815.35 0 833.93 0.93 ;
+     RECT  834.55 0 836.33 0.93 ;
+     RECT  836.95 0 838.73 0.93 ;
+     RECT  839.35 0 841.13 0.93 ;
+     RECT  841.75 0 843.53 0.93 ;
+     RECT  844.15 0 845.93 0.93 ;
+     RECT  846.55 0 848.33 0.93 ;
+     RECT  848.95 0 850.73 0.93 ;
+     RECT  851.35 0 857.93 0.93 ;
+     RECT  858.55 0 860.33 0.93 ;
+     RECT  860.95 0 862.73 0.93 ;
+     RECT  863.35 0 865.13 0.93 ;
+     RECT  865.75 0 867.53 0.93 ;
+     RECT  868.15 0 869.93 0.93 ;
+     RECT  870.55 0 872.33 0.93 ;
+     RECT  872.95 0 874.73 0.93 ;
+     RECT  875.35 0 877.13 0.93 ;
+     RECT  877.75 0 879.53 0.93 ;
+     RECT  880.15 0 881.93 0.93 ;
+     RECT  882.55 0 884.33 0.93 ;
+     RECT  884.95 0 886.73 0.93 ;
+     RECT  887.35 0 889.13 0.93 ;
+     RECT  889.75 0 891.53 0.93 ;
+     RECT  892.15 0 893.93 0.93 ;
+     RECT  894.55 0 896.33 0.93 ;
+     RECT  896.95 0 898.73 0.93 ;
+     RECT  899.35 0 901.13 0.93 ;
+     RECT  901.75 0 903.53 0.93 ;
+     RECT  904.15 0 905.93 0.93 ;
+     RECT  906.55 0 908.33 0.93 ;
+     RECT  908.95 0 910.73 0.93 ;
+     RECT  911.35 0 913.13 0.93 ;
+     RECT  913.75 0 915.53 0.93 ;
+     RECT  916.15 0 917.93 0.93 ;
+     RECT  918.55 0 920.33 0.93 ;
+     RECT  920.95 0 922.73 0.93 ;
+     RECT  923.35 0 925.13 0.93 ;
+     RECT  925.75 0 927.53 0.93 ;
+     RECT  928.15 0 929.93 0.93 ;
+     RECT  930.55 0 932.33 0.93 ;
+     RECT  932.95 0 934.73 0.93 ;
+     RECT  935.35 0 937.13 0.93 ;
+     RECT  937.75 0 939.53 0.93 ;
+     RECT  940.15 0 941.93 0.93 ;
+     RECT  942.55 0 944.33 0.93 ;
+     RECT  944.95 0 946.73 0.93 ;
+     RECT  947.35 0 949.13 0.93 ;
+     RECT  949.75 0 951.53 0.93 ;
+     RECT  952.15 0 953.93 0.93 ;
+     RECT  954.55 0 956.33 0.93 ;
+     RECT  956.95 0 958.73 0.93 ;
+     RECT  959.35 0 961.13 0.93 ;
+     RECT  961.75 0 963.53 0.93 ;
+     RECT  964.15 0 965.93 0.93 ;
+     RECT  966.55 0 968.33 0.93 ;
+     RECT  968.95 0 970.73 0.93 ;
+     RECT  971.35 0 973.13 0.93 ;
+     RECT  973.75 0 975.53 0.93 ;
+     RECT  976.15 0 977.93 0.93 ;
+     RECT  978.55 0 980.33 0.93 ;
+     RECT  980.95 0 982.73 0.93 ;
+     RECT  983.35 0 985.13 0.93 ;
+     RECT  985.75 0 987.53 0.93 ;
+     RECT  988.15 0 989.93 0.93 ;
+     RECT  990.55 0 992.33 0.93 ;
+     RECT  992.95 0 994.73 0.93 ;
+     RECT  995.35 0 997.13 0.93 ;
+     RECT  997.75 0 999.53 0.93 ;
+     RECT  1000.15 0 1001.93 0.93 ;
+     RECT  1002.55 0 1004.33 0.93 ;
+     RECT  1004.95 0 1006.73 0.93 ;
+     RECT  1007.35 0 1009.13 0.93 ;
+     RECT  1009.75 0 1011.53 0.93 ;
+     RECT  1012.15 0 1013.93 0.93 ;
+     RECT  1014.55 0 1016.33 0.93 ;
+     RECT  1016.95 0 1018.73 0.93 ;
+     RECT  1019.35 0 1021.13 0.93 ;
+     RECT  1021.75 0 1023.53 0.93 ;
+     RECT  1024.15 0 1025.93 0.93 ;
+     RECT  1026.55 0 1028.33 0.93 ;
+     RECT  1028.95 0 1030.73 0.93 ;
+     RECT  1031.35 0 1033.13 0.93 ;
+     RECT  1033.75 0 1035.53 0.93 ;
+     RECT  1036.15 0 1037.93 0.93 ;
+     RECT  1038.55 0 1040.33 0.93 ;
+     RECT  1040.95 0 1042.73 0.93 ;
+     RECT  1043.35 0 1045.13 0.93 ;
+     RECT  1045.75 0 1047.53 0.93 ;
+     RECT  1048.15 0 1049.93 0.93 ;
+     RECT  1050.55 0 1052.33 0.93 ;
+     RECT  1052.95 0 1054.73 0.93 ;
+     RECT  1055.35 0 1057.13 0.93 ;
+     RECT  1057.75 0 1059.53 0.93 ;
+     RECT  1060.15 0 1061.93 0.93 ;
+     RECT  1062.55 0 1064.33 0.93 ;
+     RECT  1064.95 0 1066.73 0.93 ;
+     RECT  1067.35 0 1069.13 0.93 ;
+     RECT  1069.75 0 1071.53 0.93 ;
+     RECT  1072.15 0 1073.93 0.93 ;
+     RECT  1074.55 0 1076.33 0.93 ;
+     RECT  1076.95 0 1948.32 0.93 ;
+     RECT  0 0.93 1948.32 1226.29 ;
+     RECT  0 1226.29 29.93 1228.5 ;
+     RECT  30.55 1226.29 1948.32 1227.57 ;
+     RECT  30.55 1227.57 49.13 1228.5 ;
+     RECT  49.75 1227.57 1948.32 1228.5 ;
     LAYER Metal3 ;
-     RECT  0 0 1948.32 1228.5 ;
+     RECT  0 0 0.93 169.37 ;
+     RECT  0.93 0 1947.39 1228.5 ;
+     RECT  1947.39 0 1948.32 169.37 ;
+     RECT  0 169.99 0.93 171.47 ;
+     RECT  1947.39 169.99 1948.32 171.47 ;
+     RECT  0 172.09 0.93 173.57 ;
+     RECT  1947.39 172.09 1948.32 173.57 ;
+     RECT  0 174.19 0.93 175.67 ;
+     RECT  1947.39 174.19 1948.32 175.67 ;
+     RECT  0 176.29 0.93 177.77 ;
+     RECT  1947.39 176.29 1948.32 177.77 ;
+     RECT  0 178.39 0.93 179.87 ;
+     RECT  1947.39 178.39 1948.32 179.87 ;
+     RECT  0 180.49 0.93 181.97 ;
+     RECT  1947.39 180.49 1948.32 181.97 ;
+     RECT  0 182.59 0.93 184.07 ;
+     RECT  1947.39 182.59 1948.32 184.07 ;
+     RECT  0 184.69 0.93 186.17 ;
+     RECT  1947.39 184.69 1948.32 186.17 ;
+     RECT  0 186.79 0.93 188.27 ;
+     RECT  1947.39 186.79 1948.32 188.27 ;
+     RECT  0 188.89 0.93 190.37 ;
+     RECT  1947.39 188.89 1948.32 190.37 ;
+     RECT  0 190.99 0.93 192.47 ;
+     RECT  1947.39 190.99 1948.32 192.47 ;
+     RECT  0 193.09 0.93 194.57 ;
+     RECT  1947.39 193.09 1948.32 194.57 ;
+     RECT  0 195.19 0.93 196.67 ;
+     RECT  1947.39 195.19 1948.32 196.67 ;
+     RECT  0 197.29 0.93 198.77 ;
+     RECT  1947.39 197.29 1948.32 198.77 ;
+     RECT  0 199.39 0.93 200.87 ;
+     RECT  1947.39 199.39 1948.32 200.87 ;
+     RECT  0 201.49 0.93 202.97 ;
+     RECT  1947.39 201.49 1948.32 202.97 ;
+     RECT  0 203.59 0.93 205.07 ;
+     RECT  1947.39 203.59 1948.32 205.07 ;
+     RECT  0 205.69 0.93 207.17 ;
+     RECT  1947.39 205.69 1948.32 207.17 ;
+     RECT  0 207.79 0.93 209.27 ;
+     RECT  1947.39 207.79 1948.32 209.27 ;
+     RECT  0 209.89 0.93 211.37 ;
+     RECT  1947.39 209.89 1948.32 211.37 ;
+     RECT  0 211.99 0.93 213.47 ;
+     RECT  1947.39 211.99 1948.32 213.47 ;
+     RECT  0 214.09 0.93 215.57 ;
+     RECT  1947.39 214.09 1948.32 215.57 ;
+     RECT  0 216.19 0.93 217.67 ;
+     RECT  1947.39 216.19 1948.32 217.67 ;
+     RECT  0 218.29 0.93 219.77 ;
+     RECT  1947.39 218.29 1948.32 219.77 ;
+     RECT  0 220.39 0.93 221.87 ;
+     RECT  1947.39 220.39 1948.32 221.87 ;
+     RECT  0 222.49 0.93 223.97 ;
+     RECT  1947.39 222.49 1948.32 223.97 ;
+     RECT  0 224.59 0.93 226.07 ;
+     RECT  1947.39 224.59 1948.32 226.07 ;
+     RECT  0 226.69 0.93 228.17 ;
+     RECT  1947.39 226.69 1948.32 228.17 ;
+     RECT  0 228.79 0.93 230.27 ;
+     RECT  1947.39 228.79 1948.32 230.27 ;
+     RECT  0 230.89 0.93 232.37 ;
+     RECT  1947.39 230.89 1948.32 232.37 ;
+     RECT  0 232.99 0.93 234.47 ;
+     RECT  1947.39 232.99 1948.32 234.47 ;
+     RECT  0 235.09 0.93 236.57 ;
+     RECT  1947.39 235.09 1948.32 236.57 ;
+     RECT  0 237.19 0.93 1228.5 ;
+     RECT  1947.39 237.19 1948.32 238.67 ;
+     RECT  1947.39 239.29 1948.32 240.77 ;
+     RECT  1947.39 241.39 1948.32 242.87 ;
+     RECT  1947.39 243.49 1948.32 244.97 ;
+     RECT  1947.39 245.59 1948.32 247.07 ;
+     RECT  1947.39 247.69 1948.32 249.17 ;
+     RECT  1947.39 249.79 1948.32 1228.5 ;
     LAYER Metal4 ;
      RECT  0 0 1948.32 1228.5 ;
     LAYER Metal5 ;
      RECT  0 0 1948.32 1228.5 ;
     LAYER TopMetal1 ;
-     RECT  0 0 1948.32 1228.5 ;
+     RECT  0 0 1948.32 9.07 ;
+     RECT  0 9.07 20.94 1219.02 ;
+     RECT  26.42 9.07 852.54 9.48 ;
+     RECT  858.02 9.07 928.14 9.48 ;
+     RECT  933.62 9.07 1003.74 9.48 ;
+     RECT  1009.22 9.07 1079.34 9.48 ;
+     RECT  1084.82 9.07 1154.94 9.48 ;
+     RECT  1160.42 9.07 1948.32 9.48 ;
+     RECT  26.42 9.48 28.42 176.15 ;
+     RECT  33.9 9.48 58.74 176.15 ;
+     RECT  64.22 9.48 96.54 1219.02 ;
+     RECT  102.02 9.48 134.34 1219.02 ;
+     RECT  139.82 9.48 172.14 1219.02 ;
+     RECT  177.62 9.48 209.94 1219.02 ;
+     RECT  215.42 9.48 247.74 1219.02 ;
+     RECT  253.22 9.48 285.54 1219.02 ;
+     RECT  291.02 9.48 323.34 1219.02 ;
+     RECT  328.82 9.48 361.14 1219.02 ;
+     RECT  366.62 9.48 398.94 1219.02 ;
+     RECT  404.42 9.48 436.74 1219.02 ;
+     RECT  442.22 9.48 474.54 1219.02 ;
+     RECT  480.02 9.48 512.34 1219.02 ;
+     RECT  517.82 9.48 550.14 1219.02 ;
+     RECT  555.62 9.48 587.94 1219.02 ;
+     RECT  593.42 9.48 625.74 1219.02 ;
+     RECT  631.22 9.48 663.54 1219.02 ;
+     RECT  669.02 9.48 701.34 1219.02 ;
+     RECT  706.82 9.48 739.14 1219.02 ;
+     RECT  744.62 9.48 776.94 1219.02 ;
+     RECT  782.42 9.48 814.74 1219.02 ;
+     RECT  820.22 9.48 852.54 1219.02 ;
+     RECT  858.02 9.48 890.34 1219.02 ;
+     RECT  895.82 9.48 928.14 1219.02 ;
+     RECT  933.62 9.48 965.94 1219.02 ;
+     RECT  971.42 9.48 1003.74 1219.02 ;
+     RECT  1009.22 9.48 1041.54 1219.02 ;
+     RECT  1047.02 9.48 1079.34 1219.02 ;
+     RECT  1084.82 9.48 1117.14 1219.02 ;
+     RECT  1122.62 9.48 1154.94 1219.02 ;
+     RECT  1160.42 9.48 1192.74 1219.02 ;
+     RECT  1198.22 9.48 1230.54 1219.02 ;
+     RECT  1236.02 9.48 1268.34 1219.02 ;
+     RECT  1273.82 9.48 1306.14 1219.02 ;
+     RECT  1311.62 9.48 1343.94 1219.02 ;
+     RECT  1349.42 9.48 1381.74 1219.02 ;
+     RECT  1387.22 9.48 1419.54 1219.02 ;
+     RECT  1425.02 9.48 1457.34 1219.02 ;
+     RECT  1462.82 9.48 1495.14 1219.02 ;
+     RECT  1500.62 9.48 1532.94 1219.02 ;
+     RECT  1538.42 9.48 1570.74 1219.02 ;
+     RECT  1576.22 9.48 1608.54 1219.02 ;
+     RECT  1614.02 9.48 1646.34 1219.02 ;
+     RECT  1651.82 9.48 1684.14 1219.02 ;
+     RECT  1689.62 9.48 1721.94 1219.02 ;
+     RECT  1727.42 9.48 1759.74 1219.02 ;
+     RECT  1765.22 9.48 1797.54 1219.02 ;
+     RECT  1803.02 9.48 1835.34 1219.02 ;
+     RECT  1840.82 9.48 1873.14 1219.02 ;
+     RECT  1878.62 9.48 1910.94 1219.02 ;
+     RECT  1916.42 9.48 1948.32 1219.02 ;
+     RECT  26.42 176.15 58.74 383.29 ;
+     RECT  26.42 383.29 28.42 554.15 ;
+     RECT  33.9 383.29 58.74 554.15 ;
+     RECT  26.42 554.15 58.74 1071.25 ;
+     RECT  26.42 1071.25 28.42 1219.02 ;
+     RECT  33.9 1071.25 58.74 1219.02 ;
+     RECT  0 1219.02 28.42 1219.43 ;
+     RECT  33.9 1219.02 1343.94 1219.43 ;
+     RECT  1349.42 1219.02 1419.54 1219.43 ;
+     RECT  1425.02 1219.02 1495.14 1219.43 ;
+     RECT  1500.62 1219.02 1948.32 1219.43 ;
+     RECT  0 1219.43 1948.32 1228.5 ;
   END
 END ibf
 END LIBRARY

@@ -2,6 +2,7 @@
 """Abstract LEF of ibf against the netlist, the interface and the floorplan."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -117,12 +118,68 @@ def inside(rect, width, height):
     return x1 > -EPSILON and y1 > -EPSILON and x2 < width + EPSILON and y2 < height + EPSILON
 
 
+def layer_spacings(path):
+    spacings = {}
+    layer = None
+    with open(path) as tech:
+        for raw in tech:
+            words = raw.split("#", 1)[0].replace(";", " ").split()
+            if raw.startswith("LAYER "):
+                layer = words[1]
+            elif raw.startswith("END "):
+                layer = None
+            elif layer and words and words[0] in ("SPACING", "WIDTH") and len(words) > 1:
+                values = [float(word) for word in words[1 + (words[0] == "WIDTH"):] if re.fullmatch(r"[\d.]+", word)]
+                if values:
+                    spacings.setdefault(layer, []).extend(values)
+    return {layer: (min(values), max(values)) for layer, values in spacings.items()}
+
+
+def keepout(rect, margin, width, height, supply):
+    x1, y1, x2, y2 = rect
+    bloated = [x1 - margin, y1 - margin, x2 + margin, y2 + margin]
+    if not supply:
+        bloated = [0 if x1 <= 0 else bloated[0], 0 if y1 <= 0 else bloated[1],
+                   width if x2 >= width else bloated[2], height if y2 >= height else bloated[3]]
+    return max(bloated[0], 0), max(bloated[1], 0), min(bloated[2], width), min(bloated[3], height)
+
+
+def covers(rects, x, y):
+    return any(x1 < x < x2 and y1 < y < y2 for x1, y1, x2, y2 in rects)
+
+
+def obstruction_faults(obstructions, pins, spacing, width, height):
+    """Pin shapes, corridors and open area of one layer, counted on a grid of
+    cells cut at every rectangle edge."""
+    shapes = [rect for _, rect in pins]
+    corridors = [keepout(rect, spacing[0], width, height, name in SUPPLY) for name, rect in pins]
+    allowed = [keepout(rect, spacing[1], width, height, name in SUPPLY) for name, rect in pins]
+    edges = obstructions + shapes + corridors + allowed + [(0, 0, width, height)]
+    xs = sorted({x for rect in edges for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in edges for y in (rect[1], rect[3])})
+    faults = {"pin": set(), "corridor": set(), "open": 0}
+    for left, right in zip(xs, xs[1:]):
+        near = [rect for rect in obstructions if rect[0] < right and rect[2] > left]
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not (0 < x < width and 0 < y < height):
+                continue
+            if covers(near, x, y):
+                faults["pin"] |= {index for index, rect in enumerate(shapes) if covers([rect], x, y)}
+                faults["corridor"] |= {index for index, rect in enumerate(corridors) if covers([rect], x, y)}
+            elif not covers(allowed, x, y):
+                faults["open"] += 1
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", default="build/flow/views/ibf.lef")
     parser.add_argument("--netlist", default="build/flow/views/ibf.v")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
+    parser.add_argument("--tech", default=os.path.join(os.environ.get("PDK_ROOT", ""),
+                                                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     args = parser.parse_args()
 
     failures = []
@@ -138,6 +195,7 @@ def main():
         ports = netlist_ports(args.netlist)
         sides = interface_sides(args.interface)
         width, height = die_size(args.floorplan)
+        spacings = layer_spacings(args.tech)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL  {error}")
         return 1
@@ -193,6 +251,28 @@ def main():
     outside = [layer for layer, rects in macro["obs"].items() if not all(inside(rect, width, height) for rect in rects)]
     check(not outside, "every obstruction inside the outline"
           + (f", not on {' '.join(outside)}" if outside else ""))
+
+    # Pins and their corridors clear, every other area closed
+    scale = 1000
+    to_dbu = lambda rect: tuple(round(value * scale) for value in rect)
+    for layer in sorted(layers & BLOCK_LAYERS):
+        if layer not in spacings:
+            check(False, f"{layer}: no spacing in {args.tech}")
+            continue
+        pins = [(name, to_dbu(rect)) for name, pin in sorted(macro["pins"].items())
+                for pin_layer, rect in pin["shapes"] if pin_layer == layer]
+        low, high = spacings[layer]
+        faults = obstruction_faults([to_dbu(rect) for rect in macro["obs"][layer]], pins,
+                                    (round(low * scale), round(high * scale)), round(width * scale), round(height * scale))
+        if pins:
+            for fault, text in (("pin", "no obstruction over the pin shapes"),
+                                ("corridor", f"every pin shape keeps {low} um clear on each side and out to its edge")):
+                names = sorted({pins[index][0] for index in faults[fault]})
+                check(not faults[fault], f"{layer}: {text}"
+                      + (f", {len(faults[fault])} of {len(pins)} shapes do not: {' '.join(names[:6])}"
+                         if faults[fault] else f", {len(pins)} shapes"))
+        check(not faults["open"], f"{layer}: obstructed outside the pin keep-outs of {high} um"
+              + (f", {faults['open']} open areas" if faults["open"] else ""))
 
     if failures:
         print(f"views-lef: FAIL, {len(failures)} of the checks above")

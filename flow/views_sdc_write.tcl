@@ -1,4 +1,4 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one mode, a file a corner
 
 set mode $::env(MODE)
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/flow/views"}]
@@ -67,32 +67,29 @@ proc delay_lines {budgets keys clocks} {
     foreach key $keys {
         lassign $key port direction clock side
         set add [expr {[llength [dict get $clocks [list $port $side]]] > 1 ? " -add_delay" : ""}]
-        lappend lines [format "    set_%s_delay -clock \[get_clocks {%s}\] -%s%s %.4f \[get_ports {%s}\]" \
+        lappend lines [format "set_%s_delay -clock \[get_clocks {%s}\] -%s%s %.4f \[get_ports {%s}\]" \
             $direction $clock $side $add [dict get $budgets $key] $port]
     }
     return $lines
 }
 
-set sdc $views/ibf_$mode.sdc
-set out [open $sdc w]
-puts $out "# ibf hand-off constraints, $mode mode
+# Write one plain file a corner
+set titles {slow "slow corner (1.08 V, 125 C)" fast "fast corner (1.32 V, -40 C)"}
+foreach corner $corners {
+    set sdc $views/ibf_${mode}_$corner.sdc
+    set out [open $sdc w]
+    puts $out "# ibf hand-off constraints, $mode mode, [dict get $titles $corner]
 #
-# Written from constraints/ibf_$mode.sdc on the final layout. The project's
-# port budgets count from the mean clock arrival at the port registers, which
-# differs between corners, so every port delay here is a plain number against
-# the ideal clock edge at the port, for the corner named in ibf_corner.
-# Set ibf_corner to slow or fast before reading this file.
-if {!\[info exists ::ibf_corner\] || \$::ibf_corner ni {slow fast}} {
-    error \"ibf_$mode.sdc: set ibf_corner to slow or fast before reading the constraints\"
-}
+# Written by flow/views_sdc_write.tcl from constraints/ibf_$mode.sdc on the
+# final layout. The project's port budgets count from the mean clock arrival
+# at the port registers, which moves with the corner, so every port delay
+# here is a plain number against the ideal clock edge at the port, valid at
+# this corner only.
 "
-puts $out [join [lrange $lines 0 [expr {$first - 1}]] "\n"]
-puts $out "# Port delays at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C)"
-puts $out "if {\$::ibf_corner eq \"slow\"} {"
-puts $out [join [delay_lines [dict get $budgets slow] $keys $clocks] "\n"]
-puts $out "} else {"
-puts $out [join [delay_lines [dict get $budgets fast] $keys $clocks] "\n"]
-puts $out "}"
-puts $out [join [lrange $lines $first end] "\n"]
-close $out
-puts "views: wrote $sdc, [llength $keys] port delays a corner"
+    puts $out [join [lrange $lines 0 [expr {$first - 1}]] "\n"]
+    puts $out "# Port delays"
+    puts $out [join [delay_lines [dict get $budgets $corner] $keys $clocks] "\n"]
+    puts $out [join [lrange $lines $first end] "\n"]
+    close $out
+    puts "views: wrote $sdc, [llength $keys] port delays"
+}
