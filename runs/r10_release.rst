@@ -174,6 +174,20 @@ the input hold path at the slow corner is the longest one that the derate
 moves. This explanation was not tested further. ``doc/integration.rst``
 asks the top for 0.15 ns of extra hold margin there.
 
+Sign-off timing
+---------------
+
+The worst five setup and hold endpoints of each mode and corner follow. The
+worst setup path (func, slow,
++0.369 ns) is a lane's multiply-add from ``operand_q[10]`` into
+``addend_high[27]``. Two ``sg13g2_buf_1`` fan-out buffers on ``operand_q``
+take 1.18 ns at 0.6 ns slew, and the launch clock arrives 0.34 ns after the
+capture clock through a different cloned gate. Upsizing or duplicating those
+buffers, or moving the capture register to the launch register's gate
+branch, would be tried next.
+
+.. include:: r10_timing.rst
+
 Not run or not checked
 ----------------------
 
