@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include verify.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Implementation flow: synthesis to detailed placement

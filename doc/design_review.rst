@@ -185,8 +185,9 @@ Second review
 Findings after RTL freeze
 -------------------------
 
-These were found by proofs and probes on the frozen design. None changes a
-stated figure, and the RTL was left as it is.
+These were found by proofs and probes on the frozen design. The RTL was
+left as it is. F-1 breaks a stated rule of the interface and is to be fixed
+by an ECO on the released layout.
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +202,15 @@ stated figure, and the RTL was left as it is.
      - Two phase 2 issues that follow each other at the phase end both see
        the egress buffer's free slot, because the first one's drain has not
        started. With exactly one free slot the second commit would be
-       refused without a count in ``KICK_DROP_COUNT``. The egress buffer
-       drains one frame per 8 ``rf_clk`` cycles, no slower than bunches are
-       produced, so no traffic of the bench fills it that far.
-     - minor
-     - open, listed in the README
-     - reasoning from the commit-guard proof (``runs/r08_mutant_tests.rst``),
-       not reproduced in simulation
+       refused without a count in ``KICK_DROP_COUNT``, against the
+       interface's rule that phase 2 waits for a free slot. While ``rf_clk``
+       runs the buffer never fills that far, but it does when ``rf_clk``
+       stops with 33 frames in the block. The refused bunch also overwrites
+       the oldest unsent frame, so one frame is corrupted and one is lost.
+     - major
+     - open on the 1.0.x layout, to be fixed by an ECO
+     - ``make eco-bench-frozen`` fails the sweep run's rf-stop trial on the
+       frozen RTL (``runs/r12_f1_at_the_ports.rst``)
    * - F-2
      - Three mutants survive the bench (``commit_guard_q`` stuck at 0,
        ``capture_first`` unreset, the link's ``!peer_hold_seen`` term).

@@ -88,3 +88,11 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 789,023
+   * - `r12 <r12_f1_at_the_ports.rst>`_
+     - finding F-1 reproduced at the ports by a bench trial that stops ``rf_clk``
+     -
+     -
+     -
+     -
+     -
+     -

@@ -105,10 +105,15 @@ Open (`signoff/pending` is empty):
   that it leaves free, one is equal at the ports
   (`runs/r08_mutant_tests.rst`). The bench and the mutant draw are
   unchanged.
-- Two phase 2 issues that follow each other could, with exactly one free
-  slot in the egress buffer, lose the second commit without a count in
-  `KICK_DROP_COUNT` (finding F-1 in `doc/design_review.rst`). It was found
-  by reasoning and not reproduced. The RTL is frozen and was not changed.
+- Finding F-1 (`doc/design_review.rst`) is real and open on the 1.0.x
+  layout. When `rf_clk` stops while the block holds 33 frames, two phase 2
+  issues in a row meet the egress buffer's last free slot. One kick frame is
+  then overwritten and the next is lost, and neither is counted in
+  `KICK_DROP_COUNT`. `make eco-bench-frozen` applies the F-1 trial
+  (`eco/f1_bench.patch`) to a copy of the frozen bench and shows the sweep
+  run failing on the frozen RTL (run r12, `runs/r12_f1_at_the_ports.rst`).
+  While `rf_clk` runs within 35 to 42 MHz the buffer does not fill that far.
+  The fix is to come as an ECO on the released layout.
 - The Liberty views carry no on-chip-variation derate: the slow input hold
   reads 0.14 ns more slack in the model than in the layout (F-3).
 
