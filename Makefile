@@ -227,7 +227,7 @@ VIEW_SDC := ibf_func_slow.sdc ibf_func_fast.sdc ibf_shift_slow.sdc ibf_shift_fas
 VIEW_LIB := ibf_slow.lib ibf_slow_min.lib ibf_fast.lib ibf_fast_min.lib
 VIEW_FILES := ibf.gds ibf.lef ibf.v ibf_slow.spef ibf_fast.spef $(VIEW_LIB) $(VIEW_SDC)
 
-.PHONY: check-views check-views-bad views-liberty views-liberty-bad lef-trial
+.PHONY: check-views check-views-bad views-liberty views-liberty-bad lef-trial lef-trial-bad
 
 # One timing session a corner for the Liberty, and one a mode and corner for
 # the port budgets, which the sign-off also places one corner a session
@@ -319,6 +319,21 @@ lef-trial: views
 	status=$$?; grep "^lef-trial: " $(LEF_TRIAL)/lef_trial.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^lef-trial: PASS, " $(LEF_TRIAL)/lef_trial.log; then \
 	    tail -n 20 $(LEF_TRIAL)/lef_trial.log; echo "lef-trial: FAIL, exit status $$status"; exit 1; fi
+
+# The LEF as write_abstract_lef writes it, each layer obstructed over the
+# whole outline, must fail the trial on the wires that touch its obstructions
+lef-trial-bad: views
+	@mkdir -p $(LEF_TRIAL)_bad
+	@python3 flow/views_lef_obs.py --whole --abstract $(VIEWS)/ibf.lef --out $(LEF_TRIAL)_bad/ibf_whole.lef \
+	    --tech $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef > /dev/null
+	@echo "lef-trial-bad: a LEF obstructed over the whole outline must fail, log in $(LEF_TRIAL)_bad/lef_trial.log"
+	@if TRIAL_LEF=$(LEF_TRIAL)_bad/ibf_whole.lef TRIAL_LIB=$(VIEWS)/ibf_slow.lib TRIAL_OUT=$(LEF_TRIAL)_bad \
+	        timeout 1200 $(OPENROAD) flow/lef_trial.tcl > $(LEF_TRIAL)_bad/lef_trial.log 2>&1; then \
+	    grep "^lef-trial: " $(LEF_TRIAL)_bad/lef_trial.log; echo "lef-trial-bad: FAILED, the trial passed"; exit 1; fi
+	@grep "^lef-trial: FAIL" $(LEF_TRIAL)_bad/lef_trial.log
+	@grep -q "^lef-trial: FAIL  184 top nets with wires touching an obstruction" $(LEF_TRIAL)_bad/lef_trial.log || \
+	    { tail -n 12 $(LEF_TRIAL)_bad/lef_trial.log; echo "lef-trial-bad: FAILED for another reason"; exit 1; }
+	@echo "lef-trial-bad: rejected as expected"
 
 # Every func-mode port path through both Liberty views of each corner
 # against the layout's own timing, with the hand-off drivers and budgets
@@ -493,8 +508,8 @@ scan-shift-final: final
 # sign-off run compares them with the committed ones.
 signoff: views
 	@failed=""; \
-	for target in scan-shift-final check-views check-views-bad lef-trial views-liberty views-liberty-bad signoff-run signoff-own \
-	        signoff-own-bad; do \
+	for target in scan-shift-final check-views check-views-bad lef-trial lef-trial-bad views-liberty views-liberty-bad \
+	        signoff-run signoff-own signoff-own-bad; do \
 	    echo "signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

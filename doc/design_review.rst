@@ -221,10 +221,13 @@ by an ECO on the released layout.
    * - F-3
      - The Liberty views carry no on-chip-variation derate. At the slow
        corner the input hold of ``rx_data[0]`` reads 0.14 ns more slack in
-       the model than in the layout.
+       the model than in the layout, and over every port the model was up
+       to 0.25 ns optimistic (2.0 ns on the reset recovery).
      - minor
-     - stated in ``doc/integration.rst``
-     - ``make views-liberty``
+     - closed in release 1.0.1 (run r11): each table is shifted to the
+       layout's timing, with a max and a min file per corner
+     - ``make views-liberty`` on all 345 port paths a corner, and
+       ``views-liberty-bad``
    * - F-4
      - The flow's timing is more optimistic than sign-off's at some output
        ports, by up to 22 ps, because the port budgets' reference register

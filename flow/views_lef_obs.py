@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--abstract", required=True, help="LEF from write_abstract_lef")
     parser.add_argument("--tech", required=True, help="kit tech LEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--whole", action="store_true",
+                        help="obstruct each layer over the whole outline, pins included, as write_abstract_lef does")
     args = parser.parse_args()
 
     header, pins, layers, (width, height) = read_abstract(args.abstract)
@@ -134,6 +136,8 @@ def main():
         margin = to_dbu(spacings[layer])
         holes = [keepout(rect, margin, width, height, name in ("VDD", "VSS"))
                  for name, pin_layer, rect in pins if pin_layer == layer]
+        if args.whole:
+            holes = []
         rects = min(subtract(width, height, holes, False), subtract(width, height, holes, True), key=len)
         body.append(f"    LAYER {layer} ;")
         body += [f"     RECT  {' '.join(to_microns(value) for value in rect)} ;" for rect in rects]

@@ -88,6 +88,14 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 789,023
+   * - `r11 <r11_release_1_0_1.rst>`_
+     - clean ``make signoff`` of 6d554a7 and the release run, release 1.0.1 views, SIGNOFF PASS
+     - +0.369
+     -
+     - +0.070
+     - 0
+     - 0 (kit deck), LVS clean
+     - 789,023
    * - `r12 <r12_f1_at_the_ports.rst>`_
      - finding F-1 reproduced at the ports by a bench trial that stops ``rf_clk``
      -

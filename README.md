@@ -11,6 +11,20 @@ OpenROAD flow.
 
 ![Routed layout](runs/routed.png)
 
+## Release 1.0.1
+
+Release 1.0.1 is commit 6d554a7. It changes only the hand-off views and
+their checks: the LEF leaves every pin and its access corridor free of
+obstruction, the Liberty files are shifted to the layout's own timing with a
+max and a min file per corner, and the SDC is plain, one file per mode and
+corner. From a new clone with an empty build folder, one `make signoff` at
+8 threads passed with SIGNOFF PASS, and `signoff run signoff/ibf.toml
+--release` passed after it with `signoff/pending` empty (run r11,
+`runs/r11_release_1_0_1.rst`). The final database, DEF and netlist are
+byte-identical to those of release 1.0, and the GDS differs only in its date
+records, so every figure below stands for both releases. The views of 1.0.1
+are the ones in `views/`. Release 1.0's views are those of commit 55c782f.
+
 ## Release 1.0
 
 Release 1.0 is commit 55c782f. From a new clone of that commit with an
@@ -26,7 +40,8 @@ the specification: die 1948.32 x 1228.50 um, core 1928.16 x 1205.82 um.
 
 ## Targets and results
 
-Every figure is from run r10 on commit 55c782f, unless the row names
+Every figure is from run r10 on commit 55c782f, which run r11 on commit
+6d554a7 repeated byte for byte, unless the row names
 another run. Sign-off figures are from `signoff run`, the others from the
 project's own checks on the same final database.
 
@@ -47,7 +62,9 @@ project's own checks on the same final database.
 | utilization at the floorplan | 53% | 53.0% | `make check-floorplan` |
 | DRC (kit deck), LVS | clean | clean, clean | sign-off `drc`, `lvs` |
 | clock-pin slew, typical corner | 150 ps | 92.5 ps worst, 0 of 4,270 pins over | sign-off `clocks` |
-| hand-off views equal to the rebuilt ones | | LEF, 2 Liberty, 2 SDC equal | sign-off `rebuilt`, `make check-views` |
+| hand-off views equal to the rebuilt ones | | LEF, 4 Liberty, 4 SDC equal (r11) | sign-off `rebuilt`, `make check-views` |
+| Liberty against the layout, every port path | at most 5 ps optimistic | 0 optimistic, at most 1.1 ps pessimistic (r11) | `make views-liberty` |
+| LEF in a trial top | clean | 0 violations, 184 of 184 pins, 54 of 54 stripes (r11) | `make lef-trial` |
 | planted faults of the design | each caught | 4 of 4 | sign-off `faults` |
 
 The cell count is 36% over the estimate, with the design at its planned
@@ -98,6 +115,11 @@ Closed:
   passing, and the release run
 - the hand-off views, read back and committed, and four planted faults of
   the design's own hazards, each caught by a named check
+- release 1.0.1 (r11): a LEF that a trial top routes to without touching an
+  obstruction, Liberty files that are nowhere more optimistic than the
+  layout (F-3 closed), plain SDC per mode and corner, the top's density
+  duties in `doc/integration.rst`, and a timing excerpt in each release's
+  run record
 
 Open (`signoff/pending` is empty):
 - Three mutants still survive the bench. None changes a behaviour that the
@@ -114,15 +136,20 @@ Open (`signoff/pending` is empty):
   run failing on the frozen RTL (run r12, `runs/r12_f1_at_the_ports.rst`).
   While `rf_clk` runs within 35 to 42 MHz the buffer does not fill that far.
   The fix is to come as an ECO on the released layout.
-- The Liberty views carry no on-chip-variation derate: the slow input hold
-  reads 0.14 ns more slack in the model than in the layout (F-3).
+- The Liberty shift is calibrated with an `sg13g2_buf_4` on every input and
+  10 fF on every output, and the comparison times the same two netlists, so
+  it does not show the model for other drives or loads. Read alone, the max
+  file is up to 74.5 ps optimistic in output hold. Shift-mode port paths are
+  not in the Liberty files.
 
 Noticed and left:
 - The flow's timing is more optimistic than sign-off's at some output ports
   by up to 22 ps (F-4), with at least 0.17 ns of sign-off slack there.
 - The fast-corner SRAM views are at -55 C against the cells' -40 C.
-- Neither DRC run of r10 checked metal density (sign-off notes "density
-  was not checked").
+- Sign-off does not check metal density. The kit's density deck on the
+  block alone reads every global density below the kit's minimum but
+  GatPoly's, because the block is delivered without fill
+  (`doc/integration.rst`).
 - The clock pins of some cloned fine gates see up to 0.35 ns of slew at the
   slow corner in the flow's timing (r07 database). Sign-off's 150 ps limit
   applies to register clock pins, which all meet it.
@@ -141,8 +168,12 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, and the early sign-off of the constraints on the placed database |
 | `make bench` | builds the testbench with Verilator and makes its twelve runs |
 | `make final` | the flow from synthesis through placement, the clock tree, routing, the ECO stages and the GDS (`build/flow/final.gds`) |
-| `make views` | LEF, netlist, GDS, Liberty and SPEF of each corner (one session a corner) and the stand-alone SDC of both modes, in `build/flow/views` |
-| `make check-views` | reads both modes' SDC back on the netlist at both corners and checks the LEF (`check-views-bad` shows each failing) |
+| `make views` | LEF, netlist, GDS, SPEF, the max and min Liberty of each corner (one session a corner) and the plain SDC of each mode and corner, in `build/flow/views` |
+| `make check-views` | reads each SDC back on the netlist at its own corner, checks that it is plain SDC, and checks the LEF (`check-views-bad` shows each failing) |
+| `make lef-trial` | routes a trial top around the LEF with a TopMetal2 grid and fails on any violation, open pin, unfed stripe or wire touching an obstruction |
+| `make views-liberty` | every functional port path through the Liberty against the layout at both corners, failing above 5 ps of optimism (`views-liberty-bad` shows the unfolded model failing) |
+| `make timing-excerpt RUN=rNN` | the worst five setup and hold endpoints of each mode and corner from the sign-off run, as `runs/rNN_timing.rst` |
+| `make eco-bench-frozen` | the F-1 trial (`eco/f1_bench.patch`) on a copy of the frozen bench and RTL, passing only if the frozen RTL fails it |
 | `make signoff` | the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input |
 | `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
 | `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
