@@ -208,9 +208,12 @@ by an ECO on the released layout.
        stops with 33 frames in the block. The refused bunch also overwrites
        the oldest unsent frame, so one frame is corrupted and one is lost.
      - major
-     - open on the 1.0.x layout, to be fixed by an ECO
+     - open on the 1.0.x layout. ECO 1 fixes the RTL
+       (``eco/f1_rtl.patch``, run r13), and its layout ECO is open
      - ``make eco-bench-frozen`` fails the sweep run's rf-stop trial on the
-       frozen RTL (``runs/r12_f1_at_the_ports.rst``)
+       frozen RTL (``runs/r12_f1_at_the_ports.rst``), ``make
+       eco-formal-frozen`` fails the commit proof on it, and ``make
+       eco-bench`` and ``make eco-formal`` pass on the patched copy
    * - F-2
      - Three mutants survive the bench (``commit_guard_q`` stuck at 0,
        ``capture_first`` unreset, the link's ``!peer_hold_seen`` term).

@@ -212,11 +212,27 @@ grid. When a phase ends it decides as follows:
    free, and the frame's bunch number matches no bunch in flight, it issues
    phase 1 of that frame. Frames are issued in arrival order.
 2. Otherwise it issues phase 2 of the oldest bunch that has finished phase 1,
-   once the egress buffer has a free slot and the previous bunch's kick
-   frame has been committed to it (which binds only when two phase 2 issues
-   follow each other). The even corrected states are in
-   the broadcast bank by then, and the odd ones arrive before the step that
-   needs them, so phase 2 can follow its own phase 1 without a gap.
+   once the egress buffer has a free slot for its kick frame. The even
+   corrected states are in the broadcast bank by then, and the odd ones
+   arrive before the step that needs them, so phase 2 can follow its own
+   phase 1 without a gap.
+
+A phase 2 that issues in the cycle in which another phase 2 ends issues
+before the ending bunch's kick frame is committed, 14 cycles later. In the
+frozen RTL of releases 1.0 and 1.0.1 it then sees the same free slot as the
+ending bunch. With one slot left, which takes ``rf_clk`` stopping with 33
+frames in the block, its commit is refused without a count and its words
+overwrite the oldest unsent frame (finding F-1, ``runs/r12_f1_at_the_ports.rst``).
+
+ECO 1 changes this rule for the layout of release 1.1. Such a phase 2 must
+see two free slots, because the kick frame of the ending bunch takes one of
+them. The crossing buffer shows this as ``egress_spare``, registered beside
+``egress_free`` and set only when at least two slots are free and no frame is
+committed in that cycle. Every other phase 2 issue still needs one free slot,
+so back-to-back phase 2 issues lose no cycle while the buffer has room. If
+``rf_clk`` stops with one slot left, the second bunch waits until tx frees a
+slot, and no kick frame is overwritten or lost. The change is
+``eco/f1_rtl.patch``.
 
 A bunch holds a broadcast bank from its phase 1 issue to the end of its
 phase 2, and is in flight until its last ``x_n`` word is written to the state
