@@ -104,3 +104,11 @@ Area is standard-cell area without the SRAMs.
      -
      -
      -
+   * - `r13 <r13_eco1_rtl.rst>`_
+     - ECO 1 RTL fix on a copy: bench, coverage, mutants and proofs
+     -
+     -
+     -
+     -
+     -
+     -

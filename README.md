@@ -135,7 +135,10 @@ Open (`signoff/pending` is empty):
   (`eco/f1_bench.patch`) to a copy of the frozen bench and shows the sweep
   run failing on the frozen RTL (run r12, `runs/r12_f1_at_the_ports.rst`).
   While `rf_clk` runs within 35 to 42 MHz the buffer does not fill that far.
-  The fix is to come as an ECO on the released layout.
+  ECO 1 fixes the RTL as a patch on a copy (`eco/f1_rtl.patch`, run r13):
+  the trial and a new commit proof pass on the patched copy, and the proof
+  fails on the frozen RTL. The functional ECO of the layout, its sign-off
+  configuration and release 1.1 are still to come.
 - The Liberty shift is calibrated with an `sg13g2_buf_4` on every input and
   10 fF on every output, and the comparison times the same two netlists, so
   it does not show the model for other drives or loads. Read alone, the max
@@ -174,6 +177,8 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make views-liberty` | every functional port path through the Liberty against the layout at both corners, failing above 5 ps of optimism (`views-liberty-bad` shows the unfolded model failing) |
 | `make timing-excerpt RUN=rNN` | the worst five setup and hold endpoints of each mode and corner from the sign-off run, as `runs/rNN_timing.rst` |
 | `make eco-bench-frozen` | the F-1 trial (`eco/f1_bench.patch`) on a copy of the frozen bench and RTL, passing only if the frozen RTL fails it |
+| `make eco-bench`, `make eco-function`, `make eco-formal` | the bench, sign-off's bench, coverage and mutant checks, and the proofs on a copy with the ECO 1 patches |
+| `make eco-formal-frozen` | the bounded commit tasks on the frozen RTL, passing only if both fail where F-1 says (about 50 minutes) |
 | `make signoff` | the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input |
 | `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
 | `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
