@@ -22,8 +22,10 @@ corner. From a new clone with an empty build folder, one `make signoff` at
 --release` passed after it with `signoff/pending` empty (run r11,
 `runs/r11_release_1_0_1.rst`). The final database, DEF and netlist are
 byte-identical to those of release 1.0, and the GDS differs only in its date
-records, so every figure below stands for both releases. The views of 1.0.1
-are the ones in `views/`. Release 1.0's views are those of commit 55c782f.
+records, so every figure below stands for both releases. Release 1.0.1 is
+**signed off**. The views of 1.0.1 are the ones in `views/`, and release
+1.0's views are those of commit 55c782f. Both releases carry finding F-1,
+which sign-off does not see (under Open below).
 
 ## Release 1.0
 
@@ -160,7 +162,8 @@ Noticed and left:
 ## Tools
 
 The build needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
-Verilog, SymbiYosys, KLayout, Python 3 with pytest, the IHP SG13G2 kit in
+Verilog, SymbiYosys, KLayout, Python 3 with pytest, GNU patch for the ECO
+targets, the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`, and the sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off.
 
