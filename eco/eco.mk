@@ -108,3 +108,86 @@ eco-formal: eco-rtl
 	@grep -q 'DONE (FAIL' $(ECO_PATCHED)/build/formal/kick_commit_reach/logfile.txt || \
 	    { echo "eco-formal: commit_reach did not fail"; exit 1; }
 	$(MAKE) -C $(ECO_PATCHED) -f $(CURDIR)/verify.mk formal formal-kick formal-kick-bad formal-mutants
+
+ECO_LAYOUT := build/eco1
+ECO_RELEASED := build/flow
+ECO_EQUIV := $(ECO)/equiv
+ECO_SCAN := $(ECO)/scan
+
+.PHONY: eco-synth eco-layout eco-equiv eco-equiv-bad eco-timing-start eco-netlist-diff eco-scan-shift eco-scan-shift-bad
+
+# Patched RTL through the project's synthesis script, in the patched copy
+eco-synth: eco-rtl
+	@cp -r flow $(ECO_PATCHED)/
+	@mkdir -p $(ECO_PATCHED)/build/flow/reports
+	@echo "eco-synth: log in $(ECO_PATCHED)/build/flow/synth.log"
+	@(cd $(ECO_PATCHED) && yosys -c flow/synth.tcl) > $(ECO_PATCHED)/build/flow/synth.log 2>&1 || \
+	    { tail -n 20 $(ECO_PATCHED)/build/flow/synth.log; echo "eco-synth: FAILED"; exit 1; }
+	@grep -E "Chip area|cells$$" $(ECO_PATCHED)/build/flow/reports/synth_stat.txt | head -2
+
+# F-1 cells on the released layout, written to their own folder
+# The script reads the released database and writes nothing beside it.
+eco-layout: final
+	@rm -rf $(ECO_LAYOUT)
+	@echo "eco-layout: log in $(ECO_LAYOUT).log"
+	@ECO_START=$(ECO_RELEASED)/final.odb ECO_OUT=$(ECO_LAYOUT) $(OPENROAD) eco/f1_eco.tcl > $(ECO_LAYOUT).log 2>&1 || \
+	    { tail -n 30 $(ECO_LAYOUT).log; echo "eco-layout: FAILED"; exit 1; }
+	@klayout -b -zz -rd def_file=$(ECO_LAYOUT)/final.def -rd gds_file=$(ECO_LAYOUT)/final.gds -r flow/stream.py \
+	    > $(ECO_LAYOUT)/logs/stream.log 2>&1 || { cat $(ECO_LAYOUT)/logs/stream.log; echo "eco-layout: FAILED"; exit 1; }
+	@grep -E "^eco1: (cells|fill|nets|antenna|after|done)" $(ECO_LAYOUT).log
+
+# The ECO netlist must match the patched synthesis, and must not match the frozen one
+eco-equiv: eco-synth eco-layout
+	@rm -rf $(ECO_EQUIV)/patched
+	@mkdir -p $(ECO_EQUIV)/patched
+	@GOLD=$(ECO_PATCHED)/build/flow/synth.v GATE=$(ECO_LAYOUT)/final.v WORK=$(ECO_EQUIV)/patched \
+	    yosys -c eco/f1_equiv.tcl > $(ECO_EQUIV)/patched/yosys.log 2>&1 || \
+	    { grep "^equiv:" $(ECO_EQUIV)/patched/yosys.log; tail -n 5 $(ECO_EQUIV)/patched/yosys.log; exit 1; }
+	@grep "^equiv:" $(ECO_EQUIV)/patched/yosys.log
+
+# The two netlists part only once a phase 2 issue meets a single free slot,
+# which ABC does not reach in 900 s, so this proof ends undecided rather than
+# with a counterexample.
+eco-equiv-bad: eco-layout
+	@rm -rf $(ECO_EQUIV)/frozen
+	@mkdir -p $(ECO_EQUIV)/frozen
+	@echo "eco-equiv-bad: the ECO netlist against the frozen synthesis must not prove"
+	@if GOLD=$(FLOW)/synth.v GATE=$(ECO_LAYOUT)/final.v WORK=$(ECO_EQUIV)/frozen LIMIT=900 \
+	    yosys -c eco/f1_equiv.tcl > $(ECO_EQUIV)/frozen/yosys.log 2>&1; then \
+	    grep "^equiv:" $(ECO_EQUIV)/frozen/yosys.log; echo "eco-equiv-bad: FAILED, the proof passed"; exit 1; fi
+	@grep "^equiv:" $(ECO_EQUIV)/frozen/yosys.log
+	@grep -qE "^equiv: NOT (EQUIVALENT|PROVEN)" $(ECO_EQUIV)/frozen/yosys.log || \
+	    { echo "eco-equiv-bad: FAILED for another reason"; exit 1; }
+
+# Timing of the released layout with its own parasitics, for comparison
+eco-timing-start:
+	@mkdir -p $(ECO)/start
+	@for mode in func shift; do \
+	    DATABASE=$(ECO_RELEASED)/final.odb PARASITICS=$(ECO_RELEASED)/final REPORTS=$(ECO)/start STAGE=start MODE=$$mode \
+	        $(OPENROAD) eco/f1_timing.tcl > $(ECO)/start/timing_$$mode.log 2>&1 || \
+	        { tail -n 20 $(ECO)/start/timing_$$mode.log; exit 1; }; \
+	    grep -E "^(slow|fast): setup WNS" $(ECO)/start/timing_$$mode.log | sed "s/^/$$mode /"; \
+	done
+
+# Only the F-1 cells and their two pins may differ from the released netlist
+eco-netlist-diff: eco-layout
+	python3 eco/f1_netlist_diff.py $(ECO_RELEASED)/final.v $(ECO_LAYOUT)/final.v --added 13 --rewired 2
+
+# Scan shift of the ECO netlist, with egress_spare after egress_free in chain 5
+eco-scan-shift: eco-layout
+	@mkdir -p $(ECO_SCAN)
+	@ODB=$(ECO_LAYOUT)/final.odb NETLIST=$(ECO_SCAN)/ibf_scan.v $(OPENROAD) tests/scan/write_netlist.tcl > $(ECO_SCAN)/netlist.log 2>&1 || \
+	    { tail -n 20 $(ECO_SCAN)/netlist.log; echo "eco-scan-shift: FAILED"; exit 1; }
+	python3 eco/f1_scan_chains.py --chains $(ECO_RELEASED)/reports/scan_chains.json \
+	    --after 'u_xbuf.egress_free$$_DFF_PN0_' --flop 'egress_spare$$_DFF_PN0_' --out $(ECO_SCAN)/scan_chains.json
+	python3 tests/scan/run_scan_shift.py --netlist $(ECO_SCAN)/ibf_scan.v --chains $(ECO_SCAN)/scan_chains.json --build $(ECO_SCAN)/sim
+
+# With the released chain report, chain 5 is one flop short and must fail
+eco-scan-shift-bad: eco-scan-shift
+	@echo "eco-scan-shift-bad: the released chain lengths must fail on chain 5"
+	@if python3 tests/scan/run_scan_shift.py --netlist $(ECO_SCAN)/ibf_scan.v --chains $(ECO_RELEASED)/reports/scan_chains.json \
+	    --build $(ECO_SCAN)/sim > $(ECO_SCAN)/shift_bad.log 2>&1; then \
+	    tail -n 3 $(ECO_SCAN)/shift_bad.log; echo "eco-scan-shift-bad: FAILED, the simulation passed"; exit 1; fi
+	@grep -E "^FAIL" $(ECO_SCAN)/shift_bad.log
+	@grep -q "^FAIL: chains 5$$" $(ECO_SCAN)/shift_bad.log || { echo "eco-scan-shift-bad: FAILED for another reason"; exit 1; }
+	@echo "eco-scan-shift-bad: rejected as expected"
