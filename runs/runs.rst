@@ -112,3 +112,11 @@ Area is standard-cell area without the SRAMs.
      -
      -
      -
+   * - `r14 <r14_eco1_layout.rst>`_
+     - ECO 1 on the released layout, 13 cells added, none moved
+     - +0.101 (flow)
+     -
+     - +0.051 (flow)
+     - 0
+     - 0 (router)
+     -

@@ -139,8 +139,12 @@ Open (`signoff/pending` is empty):
   While `rf_clk` runs within 35 to 42 MHz the buffer does not fill that far.
   ECO 1 fixes the RTL as a patch on a copy (`eco/f1_rtl.patch`, run r13):
   the trial and a new commit proof pass on the patched copy, and the proof
-  fails on the frozen RTL. The functional ECO of the layout, its sign-off
-  configuration and release 1.1 are still to come.
+  fails on the frozen RTL. `make eco-layout` adds the fix to the released
+  layout by script: 13 cells, none moved, 34 nets rerouted, 0 routing
+  violations, unchanged timing, and a netlist proven equal to the patched
+  synthesis (run r14, `runs/r14_eco1_layout.rst`). The ECO's own sign-off
+  configuration, its full sign-off, its views and release 1.1 are still to
+  come.
 - The Liberty shift is calibrated with an `sg13g2_buf_4` on every input and
   10 fF on every output, and the comparison times the same two netlists, so
   it does not show the model for other drives or loads. Read alone, the max
@@ -181,6 +185,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make timing-excerpt RUN=rNN` | the worst five setup and hold endpoints of each mode and corner from the sign-off run, as `runs/rNN_timing.rst` |
 | `make eco-bench-frozen` | the F-1 trial (`eco/f1_bench.patch`) on a copy of the frozen bench and RTL, passing only if the frozen RTL fails it |
 | `make eco-bench`, `make eco-function`, `make eco-formal` | the bench, sign-off's bench, coverage and mutant checks, and the proofs on a copy with the ECO 1 patches |
+| `make eco-synth`, `make eco-layout`, `make eco-equiv` | the patched RTL synthesized in the copy, ECO 1 on the released layout in `build/eco1`, and the proof that its netlist equals the patched synthesis (`eco-netlist-diff`, `eco-scan-shift` and the `-bad` targets check it further) |
 | `make eco-formal-frozen` | the bounded commit tasks on the frozen RTL, passing only if both fail where F-1 says (about 50 minutes) |
 | `make signoff` | the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input |
 | `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
