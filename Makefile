@@ -215,10 +215,15 @@ final: eco-fix
 
 gds: final
 
-VIEWS := $(FLOW)/views
+# The views of another layout folder, such as an ECO's, come from the same
+# recipes with VIEWS_SRC, VIEWS_STEP and VIEWS_DEP set on the command line
+VIEWS_SRC := $(FLOW)
+VIEWS_STEP := views
+VIEWS_DEP := final
+VIEWS := $(VIEWS_SRC)/views
 VIEWS_WORK := $(VIEWS)_work
-VIEWS_ENV := VIEWS_IN=$(FLOW) VIEWS_OUT=$(VIEWS)
-VIEWS_INPUTS := $(FLOW)/final.odb $(FLOW)/final.slow.spef $(FLOW)/final.fast.spef $(FLOW)/final.v $(FLOW)/final.gds \
+VIEWS_ENV := VIEWS_IN=$(VIEWS_SRC) VIEWS_OUT=$(VIEWS)
+VIEWS_INPUTS := $(addprefix $(VIEWS_SRC)/,final.odb final.slow.spef final.fast.spef final.v final.gds) \
     flow/views.tcl flow/views_corner.tcl flow/views_budgets.tcl flow/views_lef_obs.py flow/views_sdc.tcl flow/views_sdc_write.tcl \
     flow/views_path_layout.tcl flow/views_path_model.tcl flow/views_liberty_fold.py $(SDC_FILES)
 
@@ -231,8 +236,8 @@ VIEW_FILES := ibf.gds ibf.lef ibf.v ibf_slow.spef ibf_fast.spef $(VIEW_LIB) $(VI
 
 # One timing session a corner for the Liberty, and one a mode and corner for
 # the port budgets, which the sign-off also places one corner a session
-views: final
-	$(call step,views,$(VIEWS_INPUTS),$(addprefix $(VIEWS)/,$(VIEW_FILES)),\
+views: $(VIEWS_DEP)
+	$(call step,$(VIEWS_STEP),$(VIEWS_INPUTS),$(addprefix $(VIEWS)/,$(VIEW_FILES)),\
 	    for mode in func shift; do \
 	        MODE=$$mode CORNER=slow $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl && \
 	        MODE=$$mode CORNER=fast $(VIEWS_ENV) $(OPENROAD) flow/views_sdc.tcl && \
@@ -345,7 +350,7 @@ views-liberty: views
 views-liberty-bad: views
 	@mkdir -p $(VIEWS_WORK)
 	@for corner in slow fast; do \
-	    LIBERTY_FOLD=off CORNER=$$corner VIEWS_IN=$(FLOW) VIEWS_OUT=$(VIEWS_WORK)/unfolded \
+	    LIBERTY_FOLD=off CORNER=$$corner VIEWS_IN=$(VIEWS_SRC) VIEWS_OUT=$(VIEWS_WORK)/unfolded \
 	        $(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/unfolded_$$corner.log 2>&1 || \
 	        { tail -n 12 $(VIEWS_WORK)/unfolded_$$corner.log; echo "views-liberty-bad: FAILED, no unfolded Liberty at $$corner"; exit 1; }; \
 	done
@@ -431,7 +436,7 @@ check-gating-bad:
 
 # Standard-cell idle power against full load, from the bench on the final netlist
 check-power:
-	python3 flow/checks/power_check.py --database $(CHECK_DATABASE)
+	python3 flow/checks/power_check.py --database $(CHECK_DATABASE) --work $(CHECKS)/power --result $(CHECKS)/power.json
 
 # Beam-on activity taken as the idle run must fail on the idle ratio
 check-power-bad:
@@ -447,7 +452,7 @@ check-power-bad:
 
 # No unknown control output after each reset, from an all-unknown start in Icarus
 check-fourstate:
-	python3 flow/checks/fourstate_check.py --database $(CHECK_DATABASE)
+	python3 flow/checks/fourstate_check.py --database $(CHECK_DATABASE) --work $(CHECKS)/fourstate --result $(CHECKS)/fourstate.json
 
 # A tx_valid register without reset must fail
 check-fourstate-bad:
@@ -505,11 +510,12 @@ scan-shift-final: final
 
 # The scan shift of the final netlist comes first, because a planted fault
 # of the sign-off run shifts its netlist. The views are read back before the
-# sign-off run compares them with the committed ones.
+# sign-off run compares them with the committed ones. ECO 1 (eco/eco.mk) is
+# then applied to the final layout and signed off on its own configuration.
 signoff: views
 	@failed=""; \
 	for target in scan-shift-final check-views check-views-bad lef-trial lef-trial-bad views-liberty views-liberty-bad \
-	        signoff-run signoff-own signoff-own-bad; do \
+	        signoff-run signoff-own signoff-own-bad eco-signoff; do \
 	    echo "signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

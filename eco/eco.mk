@@ -31,8 +31,9 @@ ECO_PATCHES := eco/f1_rtl.patch eco/f1_bench.patch eco/f1_formal.patch
 .PHONY: eco-rtl eco-bench eco-function eco-formal-frozen eco-formal
 
 # Frozen RTL, bench and proofs with the ECO patches, in a copy
+# The copy's build folder is kept, so that its synthesis stays valid
 eco-rtl:
-	@rm -rf $(ECO_PATCHED)
+	@rm -rf $(addprefix $(ECO_PATCHED)/,rtl tb formal signoff flow design.json tests)
 	@mkdir -p $(ECO_PATCHED)/tests
 	@cp -r rtl tb formal signoff design.json $(ECO_PATCHED)/
 	@cp -r tests/cases $(ECO_PATCHED)/tests/
@@ -40,6 +41,7 @@ eco-rtl:
 	    echo "eco-rtl: apply $$patch"; \
 	    patch -s -p1 -d $(ECO_PATCHED) < $$patch || exit 1; \
 	done
+	@python3 eco/f1_design.py --copy $(ECO_PATCHED) --out $(ECO)/ibf_eco1.json
 	@echo "eco-rtl: patched copy in $(ECO_PATCHED)"
 
 # Every run must pass on the patched copy, with both synchronizer models
@@ -111,53 +113,28 @@ eco-formal: eco-rtl
 
 ECO_LAYOUT := build/eco1
 ECO_RELEASED := build/flow
-ECO_EQUIV := $(ECO)/equiv
 ECO_SCAN := $(ECO)/scan
 
-.PHONY: eco-synth eco-layout eco-equiv eco-equiv-bad eco-timing-start eco-netlist-diff eco-scan-shift eco-scan-shift-bad
+.PHONY: eco-synth eco-layout eco-timing-start eco-netlist-diff eco-scan-shift eco-scan-shift-bad
 
 # Patched RTL through the project's synthesis script, in the patched copy
+ECO_SYNTH_INPUTS := design.json $(RTL_FILES) flow/synth.tcl flow/buffer_map.v eco/f1_rtl.patch
 eco-synth: eco-rtl
 	@cp -r flow $(ECO_PATCHED)/
-	@mkdir -p $(ECO_PATCHED)/build/flow/reports
-	@echo "eco-synth: log in $(ECO_PATCHED)/build/flow/synth.log"
-	@(cd $(ECO_PATCHED) && yosys -c flow/synth.tcl) > $(ECO_PATCHED)/build/flow/synth.log 2>&1 || \
-	    { tail -n 20 $(ECO_PATCHED)/build/flow/synth.log; echo "eco-synth: FAILED"; exit 1; }
+	$(call step,eco_synth,$(ECO_SYNTH_INPUTS),$(ECO_PATCHED)/build/flow/synth.v,\
+	    mkdir -p $(ECO_PATCHED)/build/flow/reports && cd $(ECO_PATCHED) && yosys -c flow/synth.tcl)
 	@grep -E "Chip area|cells$$" $(ECO_PATCHED)/build/flow/reports/synth_stat.txt | head -2
 
 # F-1 cells on the released layout, written to their own folder
 # The script reads the released database and writes nothing beside it.
+ECO_LAYOUT_INPUTS := $(ECO_RELEASED)/final.odb eco/f1_eco.tcl eco/f1_extract.tcl eco/f1_timing.tcl \
+    flow/kit.tcl flow/timing_report.tcl flow/layer_rc.tcl flow/stream.py $(SDC_FILES)
+ECO_LAYOUT_FILES := final.odb final.def final.v final.gds final.slow.spef final.fast.spef
 eco-layout: final
-	@rm -rf $(ECO_LAYOUT)
-	@echo "eco-layout: log in $(ECO_LAYOUT).log"
-	@ECO_START=$(ECO_RELEASED)/final.odb ECO_OUT=$(ECO_LAYOUT) $(OPENROAD) eco/f1_eco.tcl > $(ECO_LAYOUT).log 2>&1 || \
-	    { tail -n 30 $(ECO_LAYOUT).log; echo "eco-layout: FAILED"; exit 1; }
-	@klayout -b -zz -rd def_file=$(ECO_LAYOUT)/final.def -rd gds_file=$(ECO_LAYOUT)/final.gds -r flow/stream.py \
-	    > $(ECO_LAYOUT)/logs/stream.log 2>&1 || { cat $(ECO_LAYOUT)/logs/stream.log; echo "eco-layout: FAILED"; exit 1; }
-	@grep -E "^eco1: (cells|fill|nets|antenna|after|done)" $(ECO_LAYOUT).log
-
-# The ECO netlist must match the patched synthesis, and must not match the frozen one
-eco-equiv: eco-synth eco-layout
-	@rm -rf $(ECO_EQUIV)/patched
-	@mkdir -p $(ECO_EQUIV)/patched
-	@GOLD=$(ECO_PATCHED)/build/flow/synth.v GATE=$(ECO_LAYOUT)/final.v WORK=$(ECO_EQUIV)/patched \
-	    yosys -c eco/f1_equiv.tcl > $(ECO_EQUIV)/patched/yosys.log 2>&1 || \
-	    { grep "^equiv:" $(ECO_EQUIV)/patched/yosys.log; tail -n 5 $(ECO_EQUIV)/patched/yosys.log; exit 1; }
-	@grep "^equiv:" $(ECO_EQUIV)/patched/yosys.log
-
-# The two netlists part only once a phase 2 issue meets a single free slot,
-# which ABC does not reach in 900 s, so this proof ends undecided rather than
-# with a counterexample.
-eco-equiv-bad: eco-layout
-	@rm -rf $(ECO_EQUIV)/frozen
-	@mkdir -p $(ECO_EQUIV)/frozen
-	@echo "eco-equiv-bad: the ECO netlist against the frozen synthesis must not prove"
-	@if GOLD=$(FLOW)/synth.v GATE=$(ECO_LAYOUT)/final.v WORK=$(ECO_EQUIV)/frozen LIMIT=900 \
-	    yosys -c eco/f1_equiv.tcl > $(ECO_EQUIV)/frozen/yosys.log 2>&1; then \
-	    grep "^equiv:" $(ECO_EQUIV)/frozen/yosys.log; echo "eco-equiv-bad: FAILED, the proof passed"; exit 1; fi
-	@grep "^equiv:" $(ECO_EQUIV)/frozen/yosys.log
-	@grep -qE "^equiv: NOT (EQUIVALENT|PROVEN)" $(ECO_EQUIV)/frozen/yosys.log || \
-	    { echo "eco-equiv-bad: FAILED for another reason"; exit 1; }
+	$(call step,eco1,$(ECO_LAYOUT_INPUTS),$(addprefix $(ECO_LAYOUT)/,$(ECO_LAYOUT_FILES)),\
+	    rm -rf $(ECO_LAYOUT) && ECO_START=$(ECO_RELEASED)/final.odb ECO_OUT=$(ECO_LAYOUT) $(OPENROAD) eco/f1_eco.tcl && \
+	    klayout -b -zz -rd def_file=$(ECO_LAYOUT)/final.def -rd gds_file=$(ECO_LAYOUT)/final.gds -r flow/stream.py)
+	@grep -E "^eco1: (cells|fill|nets|antenna|after|done)" $(LOGS)/eco1.log
 
 # Timing of the released layout with its own parasitics, for comparison
 eco-timing-start:
@@ -191,3 +168,50 @@ eco-scan-shift-bad: eco-scan-shift
 	@grep -E "^FAIL" $(ECO_SCAN)/shift_bad.log
 	@grep -q "^FAIL: chains 5$$" $(ECO_SCAN)/shift_bad.log || { echo "eco-scan-shift-bad: FAILED for another reason"; exit 1; }
 	@echo "eco-scan-shift-bad: rejected as expected"
+
+# ---------------------------------------------------------------------------
+# Sign-off of the ECO: its views from its own database through the project's
+# view recipes, the view checks, the sign-off command on signoff/ibf_eco1.toml
+# and the own checks on its database, each run even when another fails
+# ---------------------------------------------------------------------------
+
+ECO_VIEWS_ARGS := VIEWS_SRC=$(ECO_LAYOUT) VIEWS_STEP=eco1_views VIEWS_DEP=eco-layout
+ECO_SIGNOFF_RUN := build/signoff-runs/eco1
+ECO_CHECKS := $(ECO_LAYOUT)/checks
+
+.PHONY: eco-views eco-check-views eco-views-liberty eco-lef-trial eco-signoff-run eco-signoff-own eco-signoff
+
+eco-views: eco-layout
+	@$(MAKE) --no-print-directory views $(ECO_VIEWS_ARGS)
+
+eco-check-views: eco-views
+	@$(MAKE) --no-print-directory check-views $(ECO_VIEWS_ARGS)
+
+eco-views-liberty: eco-views
+	@$(MAKE) --no-print-directory views-liberty $(ECO_VIEWS_ARGS)
+
+eco-lef-trial: eco-views
+	@$(MAKE) --no-print-directory lef-trial $(ECO_VIEWS_ARGS)
+
+eco-signoff-run: eco-synth eco-layout
+	signoff run signoff/ibf_eco1.toml -j 8 --out $(ECO_SIGNOFF_RUN) $(SIGNOFF_ARGS)
+
+eco-signoff-own: eco-layout
+	@failed=""; \
+	for target in check-clock check-gating check-power check-fourstate; do \
+	    echo "eco-signoff-own: $$target"; \
+	    $(MAKE) --no-print-directory $$target CHECK_DATABASE=$(ECO_LAYOUT)/final.odb CHECKS=$(ECO_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-signoff-own: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-signoff-own: PASS"
+
+# The scan shift comes first, as in the frozen design's sign-off
+eco-signoff: eco-views
+	@failed=""; \
+	for target in eco-netlist-diff eco-scan-shift eco-scan-shift-bad eco-check-views eco-views-liberty eco-lef-trial \
+	        eco-signoff-run eco-signoff-own; do \
+	    echo "eco-signoff: $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-signoff: PASS"

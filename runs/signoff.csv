@@ -19,3 +19,23 @@ ibf,setup_slack_ns,0.369219
 ibf,synth_cells,42021
 ibf,timed_endpoints,20304
 ibf,wire_length_um,2.37899e+06
+ibf-eco1,bench_coef_wait_pclk,193
+ibf-eco1,bench_cycles_per_bunch,31.966
+ibf-eco1,bench_idle_end_ns,51839
+ibf-eco1,bench_idle_start_ns,42273
+ibf-eco1,bench_latency_ns,476
+ibf-eco1,bench_load_end_ns,81103
+ibf-eco1,bench_load_start_ns,41273
+ibf-eco1,cell_area_um2,789235
+ibf-eco1,core_area_um2,2.32501e+06
+ibf-eco1,die_area_um2,2.39351e+06
+ibf-eco1,excepted_endpoints,4914
+ibf-eco1,exceptions,22
+ibf-eco1,hold_slack_ns,0.070224
+ibf-eco1,max_delays_ns,90.94
+ibf-eco1,period_ns,7.14
+ibf-eco1,power_mw,75.492
+ibf-eco1,setup_slack_ns,0.369219
+ibf-eco1,synth_cells,42690
+ibf-eco1,timed_endpoints,20310
+ibf-eco1,wire_length_um,2.37951e+06

@@ -185,9 +185,10 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make timing-excerpt RUN=rNN` | the worst five setup and hold endpoints of each mode and corner from the sign-off run, as `runs/rNN_timing.rst` |
 | `make eco-bench-frozen` | the F-1 trial (`eco/f1_bench.patch`) on a copy of the frozen bench and RTL, passing only if the frozen RTL fails it |
 | `make eco-bench`, `make eco-function`, `make eco-formal` | the bench, sign-off's bench, coverage and mutant checks, and the proofs on a copy with the ECO 1 patches |
-| `make eco-synth`, `make eco-layout`, `make eco-equiv` | the patched RTL synthesized in the copy, ECO 1 on the released layout in `build/eco1`, and the proof that its netlist equals the patched synthesis (`eco-netlist-diff`, `eco-scan-shift` and the `-bad` targets check it further) |
+| `make eco-synth`, `make eco-layout` | the patched RTL synthesized in the copy, and ECO 1 applied by script to the released layout in `build/eco1` (`eco-netlist-diff`, `eco-scan-shift` and `eco-scan-shift-bad` check its netlist and chains) |
+| `make eco-views`, `make eco-signoff` | the views of the ECO layout in `build/eco1/views`, and its whole sign-off: netlist difference, scan shift, view checks, `signoff run signoff/ibf_eco1.toml` and the own checks on its database |
 | `make eco-formal-frozen` | the bounded commit tasks on the frozen RTL, passing only if both fail where F-1 says (about 50 minutes) |
-| `make signoff` | the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input |
+| `make signoff` | the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input, then ECO 1 and `make eco-signoff` |
 | `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
 | `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
 
