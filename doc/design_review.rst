@@ -186,8 +186,8 @@ Findings after RTL freeze
 -------------------------
 
 These were found by proofs and probes on the frozen design. The RTL was
-left as it is. F-1 breaks a stated rule of the interface and is to be fixed
-by an ECO on the released layout.
+left as it is. F-1 broke a stated rule of the interface and is fixed by
+ECO 1 on the released layout, which is release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,10 @@ by an ECO on the released layout.
        stops with 33 frames in the block. The refused bunch also overwrites
        the oldest unsent frame, so one frame is corrupted and one is lost.
      - major
-     - open on the 1.0.x layout. ECO 1 fixes the RTL
-       (``eco/f1_rtl.patch``, run r13), and its layout ECO is open
+     - open on the 1.0.x layout. Fixed in release 1.1 by ECO 1: the RTL
+       patch ``eco/f1_rtl.patch`` (run r13) and 13 cells added to the
+       released layout by ``eco/f1_eco.tcl``, signed off on
+       ``signoff/ibf_eco1.toml`` (run r15)
      - ``make eco-bench-frozen`` fails the sweep run's rf-stop trial on the
        frozen RTL (``runs/r12_f1_at_the_ports.rst``), ``make
        eco-formal-frozen`` fails the commit proof on it, and ``make

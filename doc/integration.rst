@@ -15,6 +15,15 @@ database, one timing session for each corner. The LEF, the Liberty files and
 the SDC files are also committed in ``views/``, and sign-off checks that the
 committed files equal the rebuilt ones.
 
+Those are the views of release 1.0.1. Release 1.1 is the same layout with
+ECO 1, which fixes finding F-1 (``doc/design_review.rst``). Its views are
+built by ``make eco-views`` into ``build/eco1/views`` with the same scripts
+and committed in ``views/eco1/``. Its LEF and SDC files are byte-identical
+to those of release 1.0.1, so a top planned on 1.0.1 takes release 1.1
+without a change of floorplan or constraints. Its Liberty files differ in the
+cell area by 0.5 and in at most 15 table rows by at most 0.38 ps. A top is
+timed with the files of the release that it instantiates.
+
 .. list-table::
    :header-rows: 1
 

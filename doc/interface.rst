@@ -434,6 +434,16 @@ Outcome where requests meet
      - the sequencer waits and the regional gates close
    * - egress buffer full
      - phase 2 waits for a free slot
+   * - ``rf_clk`` stopped outside reset (ring RF between cycles, slice
+       receiver out of lock)
+     - allowed. Frames stay in both buffers, the core finishes the bunches
+       that it holds while the egress buffer has room, and sending resumes
+       on the restarted clock. The frozen RTL of releases 1.0 and 1.0.1
+       loses a kick frame here when two phase 2 issues meet the last free
+       slot (finding F-1). Release 1.1 waits as the row above says. The
+       bench's rf-stop trial stops ``rf_clk`` for 12 us with 33 frames in
+       the block; an APB access to an rf register while ``rf_clk`` is
+       stopped is not tested
    * - egress buffer empty
      - ``tx_valid`` stays low
    * - frame for a bunch number still in the array

@@ -215,3 +215,10 @@ eco-signoff: eco-views
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-signoff: PASS"
+
+# Picture of the ECO region with the added cells highlighted (runs/eco1.png)
+.PHONY: eco-image
+eco-image: eco-layout
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit eco/f1_image.tcl > $(ECO_LAYOUT)/logs/image.log 2>&1 || \
+	    { tail -n 5 $(ECO_LAYOUT)/logs/image.log; echo "eco-image: FAILED"; exit 1; }
+	@grep "^eco1 image:" $(ECO_LAYOUT)/logs/image.log

@@ -120,3 +120,11 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (router)
      -
+   * - `r15 <r15_release_1_1.rst>`_
+     - release 1.1: one ``make signoff`` of the frozen design and of ECO 1
+     - +0.369
+     - 0
+     - +0.070
+     - 0
+     - 0 (kit deck), LVS clean
+     - 789,235

@@ -11,6 +11,27 @@ OpenROAD flow.
 
 ![Routed layout](runs/routed.png)
 
+## Release 1.1
+
+Release 1.1 is commit 8c52a58: the layout of release 1.0.1 with ECO 1,
+which fixes finding F-1 (a kick frame lost without a count when `rf_clk`
+stops with the egress buffer one slot from full). The frozen RTL, bench and
+flow are unchanged, so `make` still rebuilds release 1.0.1. The fix is a
+patch on a copy (`eco/f1_rtl.patch`), and `eco/f1_eco.tcl` adds it to the
+released routed database by script: 13 cells placed in free sites beside
+their nets, 2 start pins rewired, 0 cells moved or removed, 34 nets ripped
+up and rerouted. Pins, outline, placement, clock tree and power grid are
+kept. `signoff/ibf_eco1.toml` signs it off against the synthesis of the
+patched RTL, with the patched bench, a `[frozen]` table on the 1.0.1
+database and goals on the change's size and slack. From a new clone with an
+empty build folder, one `make signoff` at 8 threads gave SIGNOFF PASS for
+both the frozen design and the ECO, and `signoff run signoff/ibf_eco1.toml
+--release` passed after it (run r15, `runs/r15_release_1_1.rst`). Release
+1.1 is **signed off**. Its views are in `views/eco1/`; its LEF and SDC
+equal those of 1.0.1.
+
+![ECO 1 cells](runs/eco1.png)
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 6d554a7. It changes only the hand-off views and
@@ -25,7 +46,7 @@ byte-identical to those of release 1.0, and the GDS differs only in its date
 records, so every figure below stands for both releases. Release 1.0.1 is
 **signed off**. The views of 1.0.1 are the ones in `views/`, and release
 1.0's views are those of commit 55c782f. Both releases carry finding F-1,
-which sign-off does not see (under Open below).
+which sign-off does not see; release 1.1 fixes it.
 
 ## Release 1.0
 
@@ -43,8 +64,11 @@ the specification: die 1948.32 x 1228.50 um, core 1928.16 x 1205.82 um.
 ## Targets and results
 
 Every figure is from run r10 on commit 55c782f, which run r11 on commit
-6d554a7 repeated byte for byte, unless the row names
-another run. Sign-off figures are from `signoff run`, the others from the
+6d554a7 and the frozen half of run r15 on commit 8c52a58 repeated byte for
+byte, unless the row names another run. The figures of release 1.1 equal
+these but for the ones that `runs/r15_release_1_1.rst` lists in its
+before-and-after table (13 cells, 212 um2 of cells, 521 um of wire and
+0.008 mW more, slack unchanged). Sign-off figures are from `signoff run`, the others from the
 project's own checks on the same final database.
 
 | target | limit | measured | source |
@@ -122,6 +146,12 @@ Closed:
   layout (F-3 closed), plain SDC per mode and corner, the top's density
   duties in `doc/integration.rst`, and a timing excerpt in each release's
   run record
+- finding F-1, fixed in release 1.1 by ECO 1 (r15): the RTL patch with its
+  bench trial and proof (r12, r13), 13 cells added to the routed 1.0.1
+  layout by script with nothing moved, and SIGNOFF PASS on
+  `signoff/ibf_eco1.toml` with `[frozen]` and its goals, its views in
+  `views/eco1/`, and the release run. The interface now states what the
+  block does when `rf_clk` stops outside reset
 
 Open (`signoff/pending` is empty):
 - Three mutants still survive the bench. None changes a behaviour that the
@@ -129,22 +159,17 @@ Open (`signoff/pending` is empty):
   that it leaves free, one is equal at the ports
   (`runs/r08_mutant_tests.rst`). The bench and the mutant draw are
   unchanged.
-- Finding F-1 (`doc/design_review.rst`) is real and open on the 1.0.x
-  layout. When `rf_clk` stops while the block holds 33 frames, two phase 2
-  issues in a row meet the egress buffer's last free slot. One kick frame is
-  then overwritten and the next is lost, and neither is counted in
-  `KICK_DROP_COUNT`. `make eco-bench-frozen` applies the F-1 trial
-  (`eco/f1_bench.patch`) to a copy of the frozen bench and shows the sweep
-  run failing on the frozen RTL (run r12, `runs/r12_f1_at_the_ports.rst`).
-  While `rf_clk` runs within 35 to 42 MHz the buffer does not fill that far.
-  ECO 1 fixes the RTL as a patch on a copy (`eco/f1_rtl.patch`, run r13):
-  the trial and a new commit proof pass on the patched copy, and the proof
-  fails on the frozen RTL. `make eco-layout` adds the fix to the released
-  layout by script: 13 cells, none moved, 34 nets rerouted, 0 routing
-  violations, unchanged timing, and a netlist proven equal to the patched
-  synthesis (run r14, `runs/r14_eco1_layout.rst`). The ECO's own sign-off
-  configuration, its full sign-off, its views and release 1.1 are still to
-  come.
+- Finding F-1 (`doc/design_review.rst`) stays open on the 1.0.x layout,
+  which `make` still builds and signs off as the frozen design. When
+  `rf_clk` stops while that layout holds 33 frames, two phase 2 issues in a
+  row meet the egress buffer's last free slot, one kick frame is
+  overwritten and the next is lost, and neither is counted in
+  `KICK_DROP_COUNT` (run r12, `make eco-bench-frozen`). Release 1.1 fixes
+  it. The goals of `signoff/ibf_eco1.toml` on added cells (13) and rerouted
+  nets (40) equal the measured figures, and leave no room for another cell;
+  the ECO script repeats byte for byte at 8 threads. The ECO's bounded
+  proofs on the frozen RTL (`make eco-formal-frozen`) reach depth 150 and
+  are not unbounded.
 - The Liberty shift is calibrated with an `sg13g2_buf_4` on every input and
   10 fF on every output, and the comparison times the same two netlists, so
   it does not show the model for other drives or loads. Read alone, the max
@@ -193,4 +218,5 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
 
 `build/` holds every result and is never committed. A whole `make signoff`
-took about 2 hours on 8 threads in r10.
+took 151 minutes on 8 threads in r15, about 110 of them for the frozen
+design and 41 for the ECO.
