@@ -16,12 +16,13 @@ OpenROAD flow.
 Release 1.1 is commit 8c52a58: the layout of release 1.0.1 with ECO 1,
 which fixes finding F-1 (a kick frame lost without a count when `rf_clk`
 stops with the egress buffer one slot from full). The frozen RTL, bench and
-flow are unchanged, so `make` still rebuilds release 1.0.1. The fix is a
+flow scripts are unchanged, so `make` still rebuilds release 1.0.1. The fix is a
 patch on a copy (`eco/f1_rtl.patch`), and `eco/f1_eco.tcl` adds it to the
 released routed database by script: 13 cells placed in free sites beside
 their nets, 2 start pins rewired, 0 cells moved or removed, 34 nets ripped
-up and rerouted. Pins, outline, placement, clock tree and power grid are
-kept. `signoff/ibf_eco1.toml` signs it off against the synthesis of the
+up and rerouted. Pins, pin order, outline, placement and clock tree are kept,
+as sign-off's `frozen` check shows, with the new flop as the one listed
+clock sink. `signoff/ibf_eco1.toml` signs it off against the synthesis of the
 patched RTL, with the patched bench, a `[frozen]` table on the 1.0.1
 database and goals on the change's size and slack. From a new clone with an
 empty build folder, one `make signoff` at 8 threads gave SIGNOFF PASS for
