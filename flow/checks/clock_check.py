@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 INSERTION_MAX_NS = 2.7
 SKEW_MAX_NS = {"core_clk": 0.6, "rf_clk": 0.5}
 REGIONS = ("mac", "coef", "seq", "xbuf")
@@ -21,15 +22,32 @@ def check(ok, message):
         failures.append(message)
 
 
+def check_period(periods):
+    """The core_clk period in the constraints that the trace read, against design.json's."""
+    try:
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            clock = json.load(handle)["clocks"][0]
+        if clock["port"] != "core_clk":
+            raise ValueError(f"the first clock is {clock['port']}, not core_clk")
+        design = float(clock["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        check(False, f"core_clk period: design.json unreadable: {error!r}")
+        return
+    constraints = " and ".join(f"{period:g}" for period in sorted(periods)) or "no"
+    check(len(periods) == 1 and abs(periods[0] - design) < 1e-4,
+          f"core_clk period: {constraints} ns in the constraints, {design:g} ns in design.json")
+
+
 def read_corner(path):
     with open(path) as handle:
         header = handle.readline().split()
-        if len(header) != 5 or header[:2] != ["#", "database"] or header[3] != "parasitics":
-            raise ValueError(f"{path}: no database line")
+        if len(header) != 7 or header[:2] != ["#", "database"] or header[3] != "parasitics" \
+                or header[5] != "core_clk_period_ns":
+            raise ValueError(f"{path}: no database line with the core_clk period")
         rows = list(csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE))
     if not rows:
         raise ValueError(f"{path}: no clock pins")
-    return header[2], header[4], rows
+    return header[2], header[4], float(header[6]), rows
 
 
 def group_of(row):
@@ -102,15 +120,19 @@ def main():
     result_path = sys.argv[-1]
     figures = {}
     databases = set()
+    periods = set()
     for argument in sys.argv[1:-1]:
         corner, _, path = argument.partition("=")
         print(f"reading {path}")
         try:
-            database, parasitics, rows = read_corner(path)
+            database, parasitics, period, rows = read_corner(path)
             databases.add(database)
+            periods.add(period)
             figures[corner] = judge_corner(corner, database, parasitics, rows)
         except (OSError, ValueError, KeyError) as error:
             check(False, f"{corner}: sinks unreadable: {error!r}")
+
+    check_period(sorted(periods))
 
     check(len(databases) == 1, f"corners from one database: {', '.join(sorted(databases)) or 'none'}")
     verdict = "FAIL" if failures else "PASS"

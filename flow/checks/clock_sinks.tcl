@@ -5,7 +5,15 @@ set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IH
 set design $::env(DATABASE)
 set corner $::env(CORNER)
 set out $::env(OUT)
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
 set_thread_count 2
+
+# Read the core_clk period of the design file
+set design_period [exec python3 -c {
+import json, sys
+clock = json.load(open(sys.argv[1]))["clocks"][0]
+print(clock["period_ns"] if clock["port"] == "core_clk" else "none")
+} $design_json]
 
 # Read the corner's views
 # The SRAMs have fast views only at -55 C, so those are paired with the cells' -40 C corner.
@@ -73,10 +81,13 @@ if {$corner ne "none" && $routed} {
 puts "parasitics: $parasitics"
 
 # Propagate the functional clocks
-if {$corner ne "none"} {
-    set ::clock_tree_built 1
-    read_sdc constraints/ibf_func.sdc
-}
+# The constraints are read at every corner for the period check. Clocks and
+# arrivals are still reported at the timing corners only.
+set ::clock_tree_built 1
+read_sdc constraints/ibf_func.sdc
+set sdc_period [get_property [get_clocks core_clk] period]
+set period_line "core_clk period: [format %g $sdc_period] ns in the constraints, $design_period ns in $design_json"
+puts $period_line
 
 # Clock gates and the root port above a clock pin
 # Buffers, inverters and delay cells are passed, and so is a gate from its
@@ -147,7 +158,7 @@ proc enabled_gates {inst} {
 # Trace every register and SRAM clock pin
 set pins [all_registers -edge_triggered -clock_pins]
 set file [open $out w]
-puts $file "# database $design parasitics $parasitics"
+puts $file "# database $design parasitics $parasitics core_clk_period_ns [format %g $sdc_period]"
 puts $file [join {pin master kind source gates enables clocks arrival_ns} "\t"]
 set count 0
 foreach pin $pins {
@@ -171,3 +182,9 @@ foreach pin $pins {
 }
 close $file
 puts "wrote $out: $count clock pins"
+
+# Stop on a period that differs from the design file's
+if {![string is double -strict $design_period] || abs($sdc_period - $design_period) > 1e-4} {
+    puts "FAIL  $period_line"
+    exit 1
+}

@@ -76,6 +76,12 @@ def main():
     design = arguments.netlist or arguments.database
     figures = {}
     try:
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            clock = json.load(handle)["clocks"][0]
+        if clock["port"] != "core_clk":
+            raise CannotRun(f"design.json: the first clock is {clock['port']}, not core_clk")
+        period_ns = float(clock["period_ns"])
+
         # Netlist of the layout
         if arguments.netlist:
             netlist = os.path.join(ROOT, arguments.netlist)
@@ -109,12 +115,19 @@ def main():
              *models, netlist], os.path.join(work, "compile.log"), 300)
         say("icarus: running from the all-unknown state")
         log_path = os.path.join(work, "run.log")
-        run(["vvp", "-n", binary], log_path, 600)
+        run(["vvp", "-n", binary, f"+period_ns={period_ns:g}"], log_path, 600)
         with open(log_path) as handle:
             lines = [line.rstrip() for line in handle]
         for line in lines:
             if line.startswith("[") or line.startswith("FOURSTATE"):
                 say("  " + line)
+
+        # Compare the testbench's core_clk period with the design file's
+        bench_period = re.search(r"^\[0 ns\] core_clk period ([\d.]+) ns$", "\n".join(lines), re.M)
+        if not bench_period:
+            raise CannotRun("the run printed no core_clk period")
+        check(abs(float(bench_period[1]) - period_ns) < 1e-3,
+              f"core_clk period: {float(bench_period[1]):g} ns in the testbench, {period_ns:g} ns in design.json")
 
         # Judge the run
         verdicts = [line for line in lines if line.startswith("FOURSTATE")]
@@ -130,7 +143,7 @@ def main():
             check(False, line)
         check(verdicts[-1] == "FOURSTATE PASS" and not unknown and not errors and events == 0,
               f"bench verdict: {verdicts[-1]}")
-    except (CannotRun, OSError) as error:
+    except (CannotRun, OSError, ValueError, KeyError, IndexError) as error:
         check(False, f"cannot run: {error}")
 
     verdict = "FAIL" if failures else "PASS"

@@ -6,6 +6,7 @@ import json
 import os
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 GATED_SHARE_MIN = 0.90
 
 failures = []
@@ -17,15 +18,31 @@ def check(ok, message):
         failures.append(message)
 
 
+def check_period(periods):
+    """The core_clk period in the constraints that the trace read, against design.json's."""
+    try:
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            clock = json.load(handle)["clocks"][0]
+        if clock["port"] != "core_clk":
+            raise ValueError(f"the first clock is {clock['port']}, not core_clk")
+        design = float(clock["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        check(False, f"core_clk period: design.json unreadable: {error!r}")
+        return
+    constraints = " and ".join(f"{period:g}" for period in sorted(periods)) or "no"
+    check(len(periods) == 1 and abs(periods[0] - design) < 1e-4,
+          f"core_clk period: {constraints} ns in the constraints, {design:g} ns in design.json")
+
+
 def read_sinks(path):
     with open(path) as handle:
         header = handle.readline().split()
-        if len(header) != 5 or header[:2] != ["#", "database"]:
-            raise ValueError(f"{path}: no database line")
+        if len(header) != 7 or header[:2] != ["#", "database"] or header[5] != "core_clk_period_ns":
+            raise ValueError(f"{path}: no database line with the core_clk period")
         rows = list(csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE))
     if not rows:
         raise ValueError(f"{path}: no clock pins")
-    return header[2], rows
+    return header[2], float(header[6]), rows
 
 
 def main():
@@ -37,8 +54,9 @@ def main():
     figures = {}
     database = None
     try:
-        database, rows = read_sinks(sinks_path)
+        database, period, rows = read_sinks(sinks_path)
         print(f"database {database}")
+        check_period([period])
         flops = [row for row in rows if row["kind"] == "flop"]
         untraced = [row["pin"] for row in rows if not row["source"].startswith("port:")]
         gated = [row for row in flops if row["gates"]]

@@ -196,8 +196,10 @@ def power_figures(work, run_name):
     share = int(annotated[1]) / (int(annotated[1]) + int(unannotated[1]))
     with open(os.path.join(work, f"{run_name}_parasitics.txt")) as handle:
         parasitics = handle.read().strip()
+    with open(os.path.join(work, f"{run_name}_core_period.txt")) as handle:
+        core_period = float(handle.read())
     return {"cells_mw": 1e3 * cells, "total_mw": 1e3 * total, "macro_mw": 1e3 * groups["Macro"]["total"],
-            "annotated_share": share, "parasitics": parasitics}
+            "annotated_share": share, "parasitics": parasitics, "core_period_ns": core_period}
 
 
 def measure(arguments, work, runs):
@@ -260,14 +262,14 @@ def measure(arguments, work, runs):
     # Power at the typical corner
     say("power: report_power at typ_1p20V_25C")
     for name in runs:
-        for suffix in ("power.json", "power.txt", "annotation.txt", "parasitics.txt"):
+        for suffix in ("power.json", "power.txt", "annotation.txt", "parasitics.txt", "core_period.txt"):
             if os.path.isfile(os.path.join(work, f"{name}_{suffix}")):
                 os.remove(os.path.join(work, f"{name}_{suffix}"))
     jobs = [(["openroad", "-no_init", "-exit", "flow/checks/power_report.tcl"], os.path.join(work, f"{name}_power.log"),
              openroad_env(database, work, name)) for name in runs]
     seconds = run_all(jobs, 600)
     say(f"power: done in {seconds:.0f} s")
-    return {name: power_figures(work, name) for name in runs}, windows
+    return {name: power_figures(work, name) for name in runs}, windows, period_ns
 
 
 def main():
@@ -290,10 +292,16 @@ def main():
                 runs = json.load(handle)
             if sorted(runs) != sorted(RUNS) or any(sorted(run) != ["end", "start", "test"] for run in runs.values()):
                 raise CannotRun(f"{arguments.runs}: idle and workload, each with test, start and end, expected")
-        power, windows = measure(arguments, work, runs)
+        power, windows, period_ns = measure(arguments, work, runs)
         for name, values in power.items():
             say(f"{name}: {values['cells_mw']:.3f} mW in standard cells ({values['macro_mw']:.3f} mW in SRAMs), "
                 f"{100 * values['annotated_share']:.1f}% of pins annotated, parasitics {values['parasitics']}")
+
+        # The bench ran at design.json's period and the power report at the constraints'
+        periods = sorted({values["core_period_ns"] for values in power.values()})
+        check(len(periods) == 1 and abs(periods[0] - period_ns) < 1e-4,
+              f"core_clk period: {' and '.join(f'{period:g}' for period in periods)} ns in the constraints, "
+              f"{period_ns:g} ns in design.json")
         for name, values in power.items():
             check(values["parasitics"] == "extracted",
                   f"{name}: parasitics {values['parasitics']} (extracted from the routed layout needed)")

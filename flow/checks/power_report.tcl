@@ -40,4 +40,7 @@ report_power -digits 5 -format json > $work/${run}_power.json
 set out [open $work/${run}_parasitics.txt w]
 puts $out $parasitics
 close $out
+set out [open $work/${run}_core_period.txt w]
+puts $out [get_property [get_clocks core_clk] period]
+close $out
 puts "wrote $work/${run}_power.json"

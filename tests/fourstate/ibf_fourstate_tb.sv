@@ -201,6 +201,11 @@ module ibf_fourstate_tb;
   endtask
 
   initial begin
+    // Take the core_clk period from the check
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("[0 ns] core_clk period %0.3f ns", core_period);
+    else
+      $display("[0 ns] core_clk period %0.3f ns, no +period_ns given", core_period);
     $display("[0 ns] four-state run: clocks on, resets released, every register unknown");
     #(100.0);
 
