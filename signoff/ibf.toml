@@ -2,6 +2,15 @@
 include = ["signoff/ibf.limits.toml", "signoff/ibf_block.toml", "signoff/ibf_faults.toml"]
 design = "design.json"
 
+# Functional mode at 140 MHz and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/ibf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibf_shift.sdc"]
+
 [vars]
 layout = "build/flow"
 

@@ -2,14 +2,6 @@
 
 patience = 4
 
-[[mode]]
-name = "func"
-sdc = ["constraints/ibf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ibf_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

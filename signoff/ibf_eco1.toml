@@ -3,6 +3,15 @@ name = "ibf-eco1"
 # RTL and bench of the patched copy, written by make eco-rtl
 design = "build/eco/ibf_eco1.json"
 
+# Functional mode at 140 MHz and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/ibf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibf_shift.sdc"]
+
 [vars]
 released = "build/flow"
 eco = "build/eco1"
