@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include verify.mk
 include eco/eco.mk
+include g150/g150.mk
 
 # ---------------------------------------------------------------------------
 # Implementation flow: synthesis to detailed placement
@@ -494,7 +495,7 @@ signoff-own-bad:
 SIGNOFF_RUN := build/signoff-runs/full
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-run scan-shift-final signoff-own-bad timing-excerpt
+.PHONY: signoff signoff-1x signoff-run scan-shift-final signoff-own-bad timing-excerpt
 
 signoff-run: final
 	signoff run signoff/ibf.toml -j 8 --out $(SIGNOFF_RUN) $(SIGNOFF_ARGS)
@@ -512,12 +513,28 @@ scan-shift-final: final
 # of the sign-off run shifts its netlist. The views are read back before the
 # sign-off run compares them with the committed ones. ECO 1 (eco/eco.mk) is
 # then applied to the final layout and signed off on its own configuration.
-signoff: views
+signoff-1x: views
 	@failed=""; \
 	for target in scan-shift-final check-views check-views-bad lef-trial lef-trial-bad views-liberty views-liberty-bad \
 	        signoff-run signoff-own signoff-own-bad eco-signoff; do \
-	    echo "signoff: $$target"; \
+	    echo "signoff-1x: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1x: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-1x: PASS"
+
+# Releases 1.0.1 and 1.1 on the 1.x build, and the 150 MHz grade (g150/g150.mk)
+# beside it in its own copy
+signoff:
+	@mkdir -p $(G150)
+	@rm -f $(G150)/signoff.status
+	@echo "signoff: signoff-g150 beside the 1.x build, log in $(G150)/signoff.log"
+	@( $(MAKE) --no-print-directory signoff-g150 > $(G150)/signoff.log 2>&1; echo $$? > $(G150)/signoff.status ) & \
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-1x || failed=" signoff-1x"; \
+	wait; \
+	grep -E "^signoff-g150: " $(G150)/signoff.log || true; \
+	[ "$$(cat $(G150)/signoff.status 2>/dev/null)" = 0 ] || failed="$$failed signoff-g150"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	if grep -q "^signoff-g150: OPEN" $(G150)/signoff.log; then echo "signoff: OPEN, see signoff/pending"; exit 0; fi; \
 	echo "signoff: PASS"

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Stage slack of two builds side by side, as an RST table for a run record."""
+
+import argparse
+import os
+import re
+import sys
+
+ROW = re.compile(r"^(slow|fast)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s*$")
+
+
+def read_report(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            found = ROW.match(line)
+            if found:
+                rows[found[1]] = (float(found[2]), int(found[4]), float(found[5]), int(found[7]))
+    if set(rows) != {"slow", "fast"}:
+        sys.exit(f"stage_table: {path} has no slow and fast rows")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", nargs=2, action="append", metavar=("LABEL", "REPORTS"), required=True)
+    parser.add_argument("--stages", default="placed cts route eco eco_fix")
+    args = parser.parse_args()
+
+    labels = [label for label, _ in args.build]
+    print(".. list-table::\n   :header-rows: 1\n")
+    header = ["stage", "mode", "corner"] + [f"{label} {kind}" for label in labels for kind in ("setup", "hold")]
+    print("   * - " + "\n     - ".join(header))
+    for stage in args.stages.split():
+        for mode in ("func", "shift"):
+            reports = [read_report(os.path.join(folder, f"{stage}_timing_{mode}.txt")) for _, folder in args.build]
+            for corner in ("slow", "fast"):
+                cells = [stage, mode, corner]
+                for rows in reports:
+                    setup, setup_failing, hold, hold_failing = rows[corner]
+                    cells.append(f"{setup:+.3f} ({setup_failing})")
+                    cells.append(f"{hold:+.3f} ({hold_failing})")
+                print("   * - " + "\n     - ".join(cells))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,71 @@
+# Sign-off of the 150 MHz grade, release 1.2
+include = ["signoff/ibf.limits.toml", "signoff/ibf_block.toml"]
+name = "ibf-g150"
+# RTL and bench of the grade's copy, written by make g150-src
+design = "build/g150/ibf_g150.json"
+
+# Functional mode at 150 MHz and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/g150/ibf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ibf_shift.sdc"]
+
+[vars]
+layout = "build/g150/work/build/flow"
+
+# Release 1.1's function, synthesized and laid out at 6.66 ns
+[files]
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
+
+# Targets of the grade
+[[goal]]
+figure = "period_ns"
+max = 6.66
+
+# 56 core_clk plus 7 rf_clk cycles at 6.66 and 23.8 ns
+[[goal]]
+figure = "bench_latency_ns"
+max = 539.5
+
+# Hand-off views of release 1.2, committed and rebuilt by make g150-views
+
+[[rebuilt]]
+committed = "views/g150/ibf.lef"
+built = "$layout/views/ibf.lef"
+
+[[rebuilt]]
+committed = "views/g150/ibf_slow.lib"
+built = "$layout/views/ibf_slow.lib"
+
+[[rebuilt]]
+committed = "views/g150/ibf_fast.lib"
+built = "$layout/views/ibf_fast.lib"
+
+[[rebuilt]]
+committed = "views/g150/ibf_slow_min.lib"
+built = "$layout/views/ibf_slow_min.lib"
+
+[[rebuilt]]
+committed = "views/g150/ibf_fast_min.lib"
+built = "$layout/views/ibf_fast_min.lib"
+
+[[rebuilt]]
+committed = "views/g150/ibf_func_slow.sdc"
+built = "$layout/views/ibf_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/g150/ibf_func_fast.sdc"
+built = "$layout/views/ibf_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/g150/ibf_shift_slow.sdc"
+built = "$layout/views/ibf_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/g150/ibf_shift_fast.sdc"
+built = "$layout/views/ibf_shift_fast.sdc"
