@@ -32,7 +32,7 @@ signoff-early: place
 	signoff run signoff/ibf.toml --early build/flow/placed.odb -j 8 --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-ci: model-test vectors-check formal formal-kick formal-kick-bad signoff-function ci-flow signoff-early
+ci: model-test vectors-check formal formal-kick formal-kick-bad g150-formal-bounds g150-formal-bounds-bad signoff-function ci-flow signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Prove the crossing link: safety, the broken variant that must fail, and reachability
