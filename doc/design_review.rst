@@ -241,3 +241,79 @@ ECO 1 on the released layout, which is release 1.1.
      - every such endpoint has at least 0.17 ns of sign-off slack, and the
        flow's repairs keep 20 ps of setup and 50 ps of hold margin
      - ``runs/r09_clean_rebuild.rst``
+
+Review of the 150 MHz grade
+---------------------------
+
+Release 1.2 runs release 1.1's function with ``core_clk`` at 6.66 ns. The
+grade's plan names the five cases G-1 to G-5, and the grade's bench runs
+added G-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case
+     - severity
+     - disposition
+     - covered by
+   * - G-1
+     - Every flow stage and own check reads ``constraints/ibf_func.sdc`` or
+       the root ``design.json`` by a fixed path, so a grade SDC placed
+       beside them would leave repair, the idle ratio and power at 7.14 ns.
+     - serious
+     - The grade is built in a copy (``make g150-src``) whose own SDC and
+       design file give 6.66 ns. Every stage and own check prints the
+       period that it read and stops unless it equals the design file's.
+     - ``make g150-period-bad`` (a stage given the 7.14 ns SDC) and
+       ``make check-period-bad`` (an own check) fail on the period line
+   * - G-2
+     - The ``func`` mode was declared with ``constraints/ibf_func.sdc`` in
+       a file that every configuration includes, and an included file
+       cannot be overridden.
+     - serious
+     - The mode tables moved into each design's configuration.
+       ``signoff/ibf_g150.toml`` reads ``constraints/g150/ibf_func.sdc``.
+     - sign-off's ``timing/func`` reports of run r16 show ``core_clk`` at
+       6.66 ns, and the ``record`` check holds the 1.x figures
+   * - G-3
+     - At 150 MHz a ``pclk`` period holds 2 to 4 ``core_clk`` edges, while
+       the link proofs allowed 2 to 3.
+     - serious
+     - The bounds are derived by ``g150/formal_bounds.py`` from the range
+       of real clock ratios, rounded outward (core-apb 2 to 4, core-rf 3
+       to 5), and the proofs are rerun at them.
+     - ``make g150-formal-bounds`` and its bad input, ``make g150-formal``
+       and ``make g150-formal-long`` (run r16)
+   * - G-4
+     - ECO 1's rf-stop trial is tied to the core rate. At 6.66 ns the
+       backlog grows more slowly, so the trial needs more frames against
+       its cap of 400 and the sweep run ends later against its 400 us
+       watchdog.
+     - minor
+     - The trial stops ``rf_clk`` with 33 frames held after 274 frames,
+       and the sweep run ends at 264 us (plain) and 269 us (random
+       synchronizers).
+     - ``make g150-bench`` fails above 360 frames or 360 us
+   * - G-5
+     - The bench holds ``core_rst_n`` low for 28.6 ns, which is 4 cycles at
+       7.14 ns but 4.3 cycles at 6.66 ns.
+     - minor
+     - The grade gives 28.6 ns as its core reset minimum, the length that
+       the bench tests, and not a cycle count.
+     - ``reset_min`` at 6.66 ns, ``doc/specification.rst``
+   * - G-6
+     - With random synchronizers at 6.66 ns, ``reset_min`` fails: a core
+       reset falls after a frame's commit but before the bench resolves
+       the previous frame of the same bunch. The bench keeps no next state
+       from a frame resolved after the reset, so it checks the second
+       frame against a stale state. The block sends that frame whole and
+       with the right kicks, as the interface allows. At 7.14 ns the same
+       case needs ``rf_clk`` near 35 MHz, which ``reset_min`` never runs.
+     - minor
+     - open. The bench is locked. The model change is one line in
+       ``resolve_tx`` (keep the next state of a resolved frame after a
+       reset as the state of the following frame), and it passed seeds 1
+       to 40 at 6.66 ns in a copy of the bench outside the repository.
+     - ``make g150-bench`` (listed in ``signoff/pending``)

@@ -314,3 +314,68 @@ when you fill. Fill shapes in the block's outline on Metal1 to Metal5 add
 coupling to its signal nets that its sign-off did not include. Keep fill
 there floating and at the kit's default spacing, and time the block's
 ports again with the filled parasitics if your margin is small.
+
+150 MHz grade
+-------------
+
+Release 1.2 is the 150 MHz grade of release 1.1. It has the function, the
+outline and the pins of release 1.1, and it is laid out again with
+``core_clk`` at 6.66 ns. ``rf_clk``, ``pclk``, the port budgets and the
+25 MHz shift mode are unchanged. Take the views of the release that your top
+instantiates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - release
+     - ``core_clk``
+     - views
+   * - ``views/``
+     - 1.0.1
+     - 140 MHz (7.14 ns)
+     - as listed in Hand-off views
+   * - ``views/eco1/``
+     - 1.1
+     - 140 MHz (7.14 ns)
+     - LEF and SDC equal to 1.0.1, Liberty of the ECO 1 layout
+   * - ``views/g150/``
+     - 1.2
+     - 150 MHz (6.66 ns)
+     - LEF with the footprint of release 1.1, Liberty and SDC of the grade
+
+The views of release 1.2 are built by ``make g150-views`` from the layout of
+the grade with the same scripts. Its LEF has the outline and pins of release
+1.1, so a top planned on release 1.1 keeps its floorplan. Its Liberty files
+carry the clock latency of that layout, and its functional SDC files
+constrain ``core_clk`` at 6.66 ns. The insertion ranges under Clocks and the
+static drop of 0.13% under Supply belong to the 140 MHz layout and are not
+derived for the grade. Sign-off of release 1.2 holds the static drop of
+each rail to 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 140 MHz
+     - 150 MHz
+     - derivation
+   * - ``core_clk`` period in func
+     - 7.14 ns
+     - 6.66 ns
+     - 1000 / 150 = 6.667, rounded down
+   * - ``core_rst_n`` minimum low time
+     - 4 ``core_clk`` cycles (28.6 ns)
+     - 28.6 ns (4.3 ``core_clk`` cycles)
+     - 28.6 / 6.66 = 4.29, the length that the testbench applies
+   * - core and pclk domains running again after the last reset
+     - 20 cycles of the slower clock
+     - 20 ``pclk`` cycles (400 ns)
+     - ``pclk`` is still the slower clock, 20 x 20 ns
+
+Hold ``core_rst_n`` low for at least 28.6 ns. That is the reset length that
+the testbench applies, and four cycles at 6.66 ns (26.64 ns) would be
+shorter than any reset that it drives. The settling bound of the core and
+pclk domains comes from the link proof, which for this grade allows 2 to 4
+``core_clk`` edges in a ``pclk`` period instead of 2 to 3. The proof result
+at these bounds is reported in the release 1.2 run record.

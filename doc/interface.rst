@@ -482,3 +482,45 @@ Outcome where requests meet
        ``PSLVERR`` until ``STATUS`` shows that its link is running (within 20
        cycles of the slower clock of the pair); a frame is dropped until both
        run bits are set again
+
+150 MHz grade
+-------------
+
+In release 1.2, the 150 MHz grade of release 1.1, ``core_clk`` runs at
+6.66 ns. The ports, their budgets, the register map and every cycle count in
+this document are those of release 1.1. The table gives the figures that
+change with the ``core_clk`` period. Times keep the precision and rounding of
+the 140 MHz text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 140 MHz
+     - 150 MHz
+     - derivation
+   * - ``core_clk`` rate
+     - 140 MHz
+     - 150 MHz (6.66 ns)
+     - 1000 / 150 = 6.667 ns, rounded down
+   * - latency, 56 ``core_clk`` plus 7 ``rf_clk`` cycles
+     - 566.4 ns
+     - 539.5 ns
+     - 56 x 6.66 ns + 7 x 23.8 ns = 372.96 + 166.6 = 539.56, rounded down
+   * - sustained throughput
+     - one bunch every 32 core cycles
+     - one bunch every 213.1 ns
+     - 32 x 6.66 ns = 213.12 (228.48 at 7.14 ns)
+   * - coefficient access under continuous input
+     - about 3.9 us
+     - about 3.6 us
+     - 544 x 6.66 ns = 3623 ns
+   * - core link running after a reset (``STATUS`` bit 0)
+     - 20 cycles of the slower clock
+     - 20 ``pclk`` cycles (400 ns)
+     - ``pclk`` is still the slower clock, 20 x 20 ns
+
+The settling bound of the core-apb link comes from the link proof, which
+for this grade allows 2 to 4 ``core_clk`` edges in a ``pclk`` period instead
+of 2 to 3. The proof result at these bounds is reported in the release 1.2
+run record.

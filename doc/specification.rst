@@ -740,3 +740,78 @@ sign-off applies to delays, covers what remains between the two.
 
 The limits are read from the kit's Liberty files when the ECO runs, so
 another netlist is judged by the same rule.
+
+150 MHz grade
+-------------
+
+Release 1.2 is a 150 MHz grade of release 1.1. It has the function of
+release 1.1 (the frozen RTL with ``eco/f1_rtl.patch``) and the same outline
+and pins, and it is laid out again with ``core_clk`` at 6.66 ns. ``rf_clk``,
+``pclk``, the port budgets and the 25 MHz shift mode are unchanged, and so is
+every cycle count in this specification. The table gives each figure of this
+specification that changes with the ``core_clk`` period. A period is rounded
+down to 10 ps as 7.14 ns is for 140 MHz, and a time keeps the precision and
+rounding of its 140 MHz figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 140 MHz
+     - 150 MHz
+     - derivation
+   * - ``core_clk`` func period
+     - 7.14 ns (140 MHz)
+     - 6.66 ns (150 MHz)
+     - 1000 / 150 = 6.667, rounded down
+   * - core cycles available a bunch
+     - 36.7
+     - 39.3
+     - 5.5 us x 150 MHz / 21 bunches = 39.29
+   * - latency limit
+     - 566.4 ns
+     - 539.5 ns
+     - 56 x 6.66 ns + 7 x 23.8 ns = 372.96 + 166.6 = 539.56, rounded down
+   * - bunch time, saturated
+     - 32 core cycles
+     - 213.1 ns
+     - 32 x 6.66 ns = 213.12 (228.48 at 7.14 ns)
+   * - APB coefficient access under continuous input
+     - 544 core cycles
+     - about 3.6 us
+     - 544 x 6.66 ns = 3623 ns (3884 ns at 7.14 ns)
+   * - ``core_rst_n`` minimum low time
+     - 28.6 ns (4 cycles)
+     - 28.6 ns (4.3 cycles)
+     - 28.6 / 6.66 = 4.29 cycles, the length that the testbench applies
+   * - core-apb link proof, ``core_clk`` edges in a ``pclk`` period
+     - 2 to 3
+     - 2 to 4
+     - 20 ns / 6.66 ns, 2.999 to 3.004 with 100 ppm on both clocks (2.80 at
+       7.14 ns)
+   * - core-rf link proof, ``core_clk`` edges in an ``rf_clk`` period
+     - 3 to 5
+     - 3 to 5
+     - 23.8 ns / 6.67 ns = 3.57 to 28.57 ns / 6.66 ns = 4.29 (3.33 to 4.00
+       at 7.14 ns)
+   * - core-apb link running after the last reset
+     - 20 cycles of the slower clock
+     - 20 ``pclk`` cycles (400 ns)
+     - ``pclk`` is still the slower clock, 20 x 20 ns
+
+Eight lanes would still need 48 cycles a bunch, more than are available, so
+twelve lanes remain the design point.
+
+Sign-off of release 1.2 compares the paced latency that the testbench
+measures with the new limit. The testbench itself still checks the bound of
+release 1.1.
+
+The minimum for ``core_rst_n`` stays at the length that the testbench
+applies. Four cycles at 6.66 ns (26.64 ns) would be shorter than any reset
+that the testbench drives, so that length is not given as the minimum.
+
+The link proof counts the ``core_clk`` edges that fall in one period of the
+slower clock. A ``pclk`` period now holds about three edges, so the
+core-apb bound widens by one edge, while the core-rf bound is unchanged. The
+settling bound stays at 20 cycles of the slower clock of each pair. The
+proof result at the new bounds is reported in the release 1.2 run record.
