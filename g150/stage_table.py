@@ -24,7 +24,8 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", nargs=2, action="append", metavar=("LABEL", "REPORTS"), required=True)
-    parser.add_argument("--stages", default="placed cts route eco eco_fix")
+    parser.add_argument("--stages", default="cts route eco eco_fix",
+                        help="stage names, or NAME=NAME,NAME for a stage named differently in each build")
     args = parser.parse_args()
 
     labels = [label for label, _ in args.build]
@@ -32,10 +33,13 @@ def main():
     header = ["stage", "mode", "corner"] + [f"{label} {kind}" for label in labels for kind in ("setup", "hold")]
     print("   * - " + "\n     - ".join(header))
     for stage in args.stages.split():
+        label, _, names = stage.partition("=")
+        names = names.split(",") if names else [label] * len(args.build)
         for mode in ("func", "shift"):
-            reports = [read_report(os.path.join(folder, f"{stage}_timing_{mode}.txt")) for _, folder in args.build]
+            reports = [read_report(os.path.join(folder, f"{name}_timing_{mode}.txt"))
+                       for name, (_, folder) in zip(names, args.build)]
             for corner in ("slow", "fast"):
-                cells = [stage, mode, corner]
+                cells = [label, mode, corner]
                 for rows in reports:
                     setup, setup_failing, hold, hold_failing = rows[corner]
                     cells.append(f"{setup:+.3f} ({setup_failing})")
