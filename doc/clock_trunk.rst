@@ -217,3 +217,32 @@ Every register clock pin stays within the 150 ps of slew that sign-off
 allows at the typical corner (92.5 ps worst in r09). The subtrees below the
 gates and their balancing are described in the clocking section of the
 specification.
+
+150 MHz grade
+-------------
+
+Release 1.2 builds the trunk and the gates as above, with four changes in
+its copy's scripts (``g150/flow.patch``). Release 1.1's tree stays as it is.
+
+- The MAC region's gate goes halfway from its leaves' centroid to their
+  west edge, on the same row (at 617 um instead of 1,101 um). The region's
+  leaves span the core's width and ``core_clk`` enters at the west, so from
+  a gate at the centroid the clock of the west leaves ran east along the
+  trunk and back.
+- Subtree levels above the last use every fanout slot, so that each buffer
+  drives fewer and nearer buffers. Where a gate's net also drives
+  registers, the registers take the fewest slots that hold them three
+  levels deep.
+- No clock gate clone and no subtree group spans a macro row. The SRAMs
+  block Metal1 to Metal4 and Metal5 runs east-west, so a net from one side
+  of the middle row to the other crosses only at its 40 um channel or
+  around its ends. A group buffer whose halfway point lies across a row
+  from its whole group stands at the group's centre.
+- The ``core_clk`` balancing window is 0.35 ns instead of 0.45 ns, and a
+  clock ECO stage (``flow/eco_clock.tcl``) after the electrical ECO makes
+  each delay cell and weaker buffer above a leaf later than 2.6 ns a
+  ``sg13g2_buf_16``, where the earliest leaf below it stays within 0.55 ns
+  of that target.
+
+The grade's insertion and skew are in its run record
+(``runs/r16_grade_150.rst``).
