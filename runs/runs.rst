@@ -128,3 +128,12 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 789,235
+   * - `r16 <r16_grade_150.rst>`_
+     - release 1.2, the 150 MHz grade: layouts a1 to c4; c4 through
+       sign-off without the decks (not signed off)
+     - +0.212
+     - 0
+     - +0.024
+     - 0
+     - LVS clean, DRC not finished
+     - 802,060

@@ -11,6 +11,61 @@ OpenROAD flow.
 
 ![Routed layout](runs/routed.png)
 
+## Release 1.2, the 150 MHz grade (not signed off)
+
+Release 1.2 runs release 1.1's function with `core_clk` at 6.66 ns on the
+same outline and pins, with `rf_clk`, `pclk`, the port budgets and the
+shift mode unchanged. `make g150-src` builds it in a copy
+(`build/g150/work`) from the frozen sources with release 1.1's patches, the
+grade's constraints (`constraints/g150/ibf_func.sdc`) and a design file at
+6.66 ns. The copy's flow is the project's flow with `g150/flow.patch` and
+`g150/make.patch`, so the 1.x build is untouched: no 1.x script or rule
+has changed since commit 78ca83b, whose clean `make signoff` rebuilt
+releases 1.0.1 and 1.1 byte for byte (run r16). Every stage and own check
+of the grade prints the period that it read and stops unless it equals
+the design file's. `signoff/ibf_g150.toml` signs the grade off with its
+own modes and goals (`period_ns` at most 6.66, `bench_latency_ns` at most
+539.5), and `make signoff-g150` runs it with the views, view checks, scan
+shift and own checks. The record is run r16 (`runs/r16_grade_150.rst`).
+
+The data paths close at 6.66 ns. Layout c3 (the scripts of commit
+3fd26f7, unchanged up to 6bff103) met timing in the flow and passed every
+sign-off check that finished, but its own clock check failed: 3.031 ns of
+insertion against 2.7 and 0.800 ns of core_clk skew against 0.6, in the MAC
+region. Its build folder was lost before the DRC deck finished, and its
+rebuild from a new clone of 6bff103 was stopped in its electrical ECO.
+
+Layout c4 (commits e6776dd and 2b05617, `make g150-final` in this checkout)
+builds the MAC region's tree again, keeps clock subtrees on one side of the
+SRAM rows, and adds a clock ECO stage. Its own clock check passes (2.631 ns
+of insertion and 0.423 ns of core_clk skew at the slow corner), and every
+other own check with it. With its views committed, `signoff run
+signoff/ibf_g150.toml --only timing,layout,logic,function,project --record`
+passed 27 checks and failed `electrical` alone, on one register D pin 1 ps
+over its slew limit (`coef_rdata[9]`, 2.508 ns against 2.507), and wrote
+the grade's rows of `runs/signoff.csv`. In a run of the decks alone, `lvs`
+passed and `drc` was still running when this was written. Release 1.2 is **not signed off**. The views in
+`views/g150/` are those of layout c4.
+
+| figure | release 1.1 (r15) | release 1.2, c3 (r16) | release 1.2, c4 (r16) | target |
+|---|---|---|---|---|
+| core_clk period | 7.14 ns | 6.66 ns | 6.66 ns | 6.66 ns |
+| setup, slow corner | +0.369 ns | +0.163 ns (flow) | +0.212 ns | 0 |
+| hold | +0.070 ns (fast) | +0.052 ns (flow, fast) | +0.024 ns (fast) | 0 |
+| insertion, slow corner | 2.607 ns | **3.031 ns** | 2.631 ns | 2.7 ns |
+| core_clk / rf_clk skew, slow corner | 0.529 / 0.414 ns | **0.800** / 0.426 ns | 0.423 / 0.415 ns | 0.6 / 0.5 ns |
+| flops behind a clock gate | 91.4% | 91.4% | 91.4% | 90% |
+| idle power against full load | 6.4% | 6.7% | 6.6% | 15% |
+| power at the workload | 75.49 mW | not kept | 77.59 mW | |
+| static drop, worst rail | 0.127% | not kept | 0.136% (VSS) | 2% |
+| latency, paced (bench) | 476.0 ns | 452.2 ns | 452.2 ns | 539.5 ns (grade) |
+| cycles a bunch | 31.966 | 31.979 | 31.979 | 32 (goal 32.5) |
+| cell area with SRAMs | 789,235 um2 | not kept | 802,060 um2 | |
+| DRC, LVS | clean, clean | not finished, clean | not finished, clean | clean |
+| footprint against release 1.1's LEF | | equal, 186 pins | equal, 186 pins | equal |
+
+![Release 1.2, layout c4](runs/g150_c4.png)
+
 ## Release 1.1
 
 Release 1.1 is commit 8c52a58: the layout of release 1.0.1 with ECO 1,
@@ -154,7 +209,36 @@ Closed:
   `views/eco1/`, and the release run. The interface now states what the
   block does when `rf_clk` stops outside reset
 
-Open (`signoff/pending` is empty):
+- the infrastructure of the 150 MHz grade (r16): its copy, constraints,
+  design file and sign-off configuration, a period check in every stage and
+  own check with its bad inputs, a flow whose timing equals sign-off's, the
+  crossing proofs at bounds derived from the clock periods, the bench at
+  6.66 ns with both synchronizer models, and a footprint check against
+  release 1.1's LEF
+- releases 1.0.1 and 1.1 rebuilt byte for byte and signed off from a new
+  clone after the sign-off modes moved into each configuration (r16)
+- the grade's clock tree (r16): the MAC region's gate sited toward the
+  clock's entry, fuller upper tree levels, clock subtrees kept on one side
+  of the SRAM rows, and a scripted clock ECO stage. On layout c4 the own
+  clock check passes at both corners (2.631 ns of insertion, 0.423 ns of
+  core_clk skew, 0.415 ns on rf_clk at the slow corner), with every other
+  own check, and the gating slack of every regional and fine gate is
+  positive in both modes
+
+Open (`signoff/pending` lists each):
+- Release 1.2 is not signed off (r16). On layout c4 the own checks pass,
+  the clock check among them (2.631 ns of insertion, 0.423 ns of core_clk
+  skew), and sign-off without the decks failed on one register D pin 1 ps
+  over its slew limit (`coef_rdata[9]`, 2.508 ns against 2.507). No ECO
+  stage of the grade repairs slew with a margin against sign-off's
+  extraction. The kit's DRC deck on c4 had not finished. `make signoff-g150`, the full `make signoff` and the
+  grade's release run have not run from a new clone; c4 was built in this
+  checkout.
+- `reset_min` fails with random synchronizers at 6.66 ns on the locked
+  bench's own model (G-6 in `doc/design_review.rst`). The block behaves as
+  the interface states.
+- One `make signoff` of all three releases from a new clone has not run to
+  its end (r16).
 - Three mutants still survive the bench. None changes a behaviour that the
   specification states: two move an issue or a link opening by one cycle
   that it leaves free, one is equal at the ports
@@ -212,9 +296,13 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make eco-bench-frozen` | the F-1 trial (`eco/f1_bench.patch`) on a copy of the frozen bench and RTL, passing only if the frozen RTL fails it |
 | `make eco-bench`, `make eco-function`, `make eco-formal` | the bench, sign-off's bench, coverage and mutant checks, and the proofs on a copy with the ECO 1 patches |
 | `make eco-synth`, `make eco-layout` | the patched RTL synthesized in the copy, and ECO 1 applied by script to the released layout in `build/eco1` (`eco-netlist-diff`, `eco-scan-shift` and `eco-scan-shift-bad` check its netlist and chains) |
+| `make g150-src`, `make g150-final`, `make g150-views` | the 150 MHz grade's copy in `build/g150/work`, its flow through the GDS, and its views |
+| `make signoff-g150` | the grade's sign-off: the period checks' bad inputs, the proof bounds, the bench with both synchronizer models, the footprint against release 1.1's LEF, scan shift, view checks, gating slack, `signoff run signoff/ibf_g150.toml` and the own checks in the copy |
+| `make g150-formal`, `make g150-formal-long` | the crossing proofs at the grade's bounds (`g150/formal`, written by `g150/formal_bounds.py`) |
+| `make g150-stage-classes`, `make g150-gate-slack` | setup slack by path class at each stage, and the gating slack of every regional and fine gate at both corners |
 | `make eco-views`, `make eco-signoff` | the views of the ECO layout in `build/eco1/views`, and its whole sign-off: netlist difference, scan shift, view checks, `signoff run signoff/ibf_eco1.toml` and the own checks on its database |
 | `make eco-formal-frozen` | the bounded commit tasks on the frozen RTL, passing only if both fail where F-1 says (about 50 minutes) |
-| `make signoff` | the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input, then ECO 1 and `make eco-signoff` |
+| `make signoff` | releases 1.0.1 and 1.1 (`make signoff-1x`: the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input, then ECO 1 and `make eco-signoff`) with `make signoff-g150` beside them |
 | `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
 | `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
 
