@@ -276,10 +276,10 @@ in the first rows. Only c4's scripts are committed
    * - c3 (gate at the centroid)
      - 2.708
      - 2.944 / 1.076 after detailed routing
-   * - gate at 780 um, 450 um or 300 um east of the core's edge
+   * - gate at x = 780, 450 or 300 um (die coordinates)
      - 2.546, 2.542, 2.646
      -
-   * - gate halfway from the centroid to the leaves' west edge (617 um)
+   * - gate halfway from the centroid to the leaves' west edge (x = 617 um)
      - 2.583
      -
    * - repeaters every 300 um on long tree branches, gate at the centroid
