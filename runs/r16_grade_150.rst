@@ -609,7 +609,8 @@ power 77.59 mW at the workload, 802,060 um2 of cells, 2.40 m of wire, 20,346 tim
 ``gatesim``, ``ir``, ``power`` and ``mutants`` passed, with the three known
 survivors, and the static drop was 0.115% on VDD and 0.136% on VSS.
 ``drc`` and ``lvs`` ran on their own (``--only decks``, 4 jobs): ``lvs``
-passed (12 of 12 items) and ``drc`` was still running when this record was written.
+passed (12 of 12 items) and ``drc`` passed (3 of 3 items, the deck's extra
+rules included, 41 minutes).
 
 The own checks on the same database (``make -C build/g150/work
 signoff-own``), at 6.66 ns:

@@ -135,5 +135,5 @@ Area is standard-cell area without the SRAMs.
      - 0
      - +0.024
      - 0
-     - LVS clean, DRC not finished
+     - 0 (kit deck), LVS clean
      - 802,060

@@ -44,7 +44,7 @@ signoff/ibf_g150.toml --only timing,layout,logic,function,project --record`
 passed 27 checks and failed `electrical` alone, on one register D pin 1 ps
 over its slew limit (`coef_rdata[9]`, 2.508 ns against 2.507), and wrote
 the grade's rows of `runs/signoff.csv`. In a run of the decks alone, `lvs`
-passed and `drc` was still running when this was written. Release 1.2 is **not signed off**. The views in
+and `drc` passed, the deck's extra rules included. Release 1.2 is **not signed off**. The views in
 `views/g150/` are those of layout c4.
 
 | figure | release 1.1 (r15) | release 1.2, c3 (r16) | release 1.2, c4 (r16) | target |
@@ -61,7 +61,7 @@ passed and `drc` was still running when this was written. Release 1.2 is **not s
 | latency, paced (bench) | 476.0 ns | 452.2 ns | 452.2 ns | 539.5 ns (grade) |
 | cycles a bunch | 31.966 | 31.979 | 31.979 | 32 (goal 32.5) |
 | cell area with SRAMs | 789,235 um2 | not kept | 802,060 um2 | |
-| DRC, LVS | clean, clean | not finished, clean | not finished, clean | clean |
+| DRC, LVS | clean, clean | not finished, clean | clean, clean | clean |
 | footprint against release 1.1's LEF | | equal, 186 pins | equal, 186 pins | equal |
 
 ![Release 1.2, layout c4](runs/g150_c4.png)
@@ -231,7 +231,7 @@ Open (`signoff/pending` lists each):
   skew), and sign-off without the decks failed on one register D pin 1 ps
   over its slew limit (`coef_rdata[9]`, 2.508 ns against 2.507). No ECO
   stage of the grade repairs slew with a margin against sign-off's
-  extraction. The kit's DRC deck on c4 had not finished. `make signoff-g150`, the full `make signoff` and the
+  extraction. DRC and LVS passed on c4 in a run of the decks alone. `make signoff-g150`, the full `make signoff` and the
   grade's release run have not run from a new clone; c4 was built in this
   checkout.
 - `reset_min` fails with random synchronizers at 6.66 ns on the locked
