@@ -714,9 +714,9 @@ keep 1.6 ns. ``make g150-gate-slack`` writes every pin's row to
 What was not run
 ----------------
 
-- The grade has no complete sign-off run on one layout. c3's build folder
-  was lost before its DRC run finished; c4's sign-off runs are listed
-  above with what each left out.
+- No single sign-off run covered the grade: c4's checks ran in two runs
+  on the same database, the decks apart, and c3's build folder was lost
+  before its DRC run finished.
 - ``make signoff`` of all three releases, ``make signoff-g150`` from a new
   clone, and ``signoff run signoff/ibf_g150.toml --release`` were not run
   to their end. The new clone of 6bff103 was stopped in its electrical ECO

@@ -130,7 +130,7 @@ Area is standard-cell area without the SRAMs.
      - 789,235
    * - `r16 <r16_grade_150.rst>`_
      - release 1.2, the 150 MHz grade: layouts a1 to c4; c4 through
-       sign-off without the decks (not signed off)
+       sign-off in two runs, failing on one slew pin (not signed off)
      - +0.212
      - 0
      - +0.024

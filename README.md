@@ -44,8 +44,8 @@ signoff/ibf_g150.toml --only timing,layout,logic,function,project --record`
 passed 27 checks and failed `electrical` alone, on one register D pin 1 ps
 over its slew limit (`coef_rdata[9]`, 2.508 ns against 2.507), and wrote
 the grade's rows of `runs/signoff.csv`. In a run of the decks alone, `lvs`
-and `drc` passed, the deck's extra rules included. Release 1.2 is **not signed off**. The views in
-`views/g150/` are those of layout c4.
+and `drc` passed, the deck's extra rules included. Release 1.2 is **not
+signed off**. The views in `views/g150/` are those of layout c4.
 
 | figure | release 1.1 (r15) | release 1.2, c3 (r16) | release 1.2, c4 (r16) | target |
 |---|---|---|---|---|
