@@ -242,7 +242,9 @@ its copy's scripts (``g150/flow.patch``). Release 1.1's tree stays as it is.
   clock ECO stage (``flow/eco_clock.tcl``) after the electrical ECO makes
   each delay cell and weaker buffer above a leaf later than 2.6 ns a
   ``sg13g2_buf_16``, where the earliest leaf below it stays within 0.55 ns
-  of that target.
+  of that target. It then repairs slew and capacitance with a 5% margin
+  against the limits, before its timing repair (layout c5).
 
-The grade's insertion and skew are in its run record
-(``runs/r16_grade_150.rst``).
+The grade's insertion and skew are in its run records
+(``runs/r16_grade_150.rst`` for layouts c3 and c4,
+``runs/r17_release_1_2.rst`` for layout c5).

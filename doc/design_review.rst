@@ -275,7 +275,7 @@ added G-6.
      - serious
      - The mode tables moved into each design's configuration.
        ``signoff/ibf_g150.toml`` reads ``constraints/g150/ibf_func.sdc``.
-     - sign-off's ``timing/func`` reports of run r16 show ``core_clk`` at
+     - sign-off's ``timing/func`` reports of runs r16 and r17 show ``core_clk`` at
        6.66 ns, and the ``record`` check holds the 1.x figures
    * - G-3
      - At 150 MHz a ``pclk`` period holds 2 to 4 ``core_clk`` edges, while
@@ -316,4 +316,5 @@ added G-6.
        ``resolve_tx`` (keep the next state of a resolved frame after a
        reset as the state of the following frame), and it passed seeds 1
        to 40 at 6.66 ns in a copy of the bench outside the repository.
-     - ``make g150-bench`` (listed in ``signoff/pending``)
+     - ``make g150-bench`` (listed in ``signoff/pending``; fails in runs
+       r16 and r17)

@@ -350,10 +350,10 @@ the grade with the same scripts. Its LEF has the outline and pins of release
 carry the clock latency of that layout, and its functional SDC files
 constrain ``core_clk`` at 6.66 ns. The insertion ranges under Clocks and the
 static drop of 0.13% under Supply belong to the 140 MHz layout. For the
-grade's layout c4 (run r16) the latest register clock pin is reached 2.631 ns
-after ``core_clk`` at the slow corner and 1.221 ns at the fast one, with
-0.423 ns and 0.263 ns of ``core_clk`` skew, and the static drop is 0.136%
-on VSS and 0.115% on VDD. Sign-off of release 1.2 holds the static drop of
+grade's layout c5 (run r17) the latest register clock pin is reached 2.646 ns
+after ``core_clk`` at the slow corner and 1.217 ns at the fast one, with
+0.523 ns and 0.316 ns of ``core_clk`` skew, and the static drop is 0.137%
+on VSS and 0.117% on VDD. Sign-off of release 1.2 holds the static drop of
 each rail to 2%.
 
 .. list-table::

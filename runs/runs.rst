@@ -137,3 +137,13 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 802,060
+   * - `r17 <r17_release_1_2.rst>`_
+     - release 1.2, layout c5: one ``make signoff`` of the three releases
+       from a new clone, SIGNOFF PASS on each; release run open
+       (``g150-bench`` pending)
+     - +0.206
+     - 0
+     - +0.037
+     - 0
+     - 0 (kit deck), LVS clean
+     - 802,511

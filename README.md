@@ -11,7 +11,7 @@ OpenROAD flow.
 
 ![Routed layout](runs/routed.png)
 
-## Release 1.2, the 150 MHz grade (not signed off)
+## Release 1.2, the 150 MHz grade (signed off; one bench run open)
 
 Release 1.2 runs release 1.1's function with `core_clk` at 6.66 ns on the
 same outline and pins, with `rf_clk`, `pclk`, the port budgets and the
@@ -26,45 +26,50 @@ of the grade prints the period that it read and stops unless it equals
 the design file's. `signoff/ibf_g150.toml` signs the grade off with its
 own modes and goals (`period_ns` at most 6.66, `bench_latency_ns` at most
 539.5), and `make signoff-g150` runs it with the views, view checks, scan
-shift and own checks. The record is run r16 (`runs/r16_grade_150.rst`).
+shift, gating slack and own checks. Runs r16 (`runs/r16_grade_150.rst`:
+baseline, attempts, layouts c3 and c4) and r17
+(`runs/r17_release_1_2.rst`: layout c5) are its records.
 
-The data paths close at 6.66 ns. Layout c3 (the scripts of commit
-3fd26f7, unchanged up to 6bff103) met timing in the flow and passed every
-sign-off check that finished, but its own clock check failed: 3.031 ns of
-insertion against 2.7 and 0.800 ns of core_clk skew against 0.6, in the MAC
-region. Its build folder was lost before the DRC deck finished, and its
-rebuild from a new clone of 6bff103 was stopped in its electrical ECO.
+Layout c5 is layout c4 with a slew and capacitance repair at a 5% margin
+in the grade's clock ECO stage. One `make signoff` on a new clone of
+commit f4a73fb with an empty build folder (run r17, 197 minutes) gave
+SIGNOFF PASS on all three configurations: `ibf` (release 1.0.1),
+`ibf-eco1` (release 1.1) and `ibf-g150` (release 1.2, 31 checks, with
+DRC over 862 rules of the kit's deck and LVS). Every own check, view check and
+bad input of the grade passed, but for one listed miss: `make g150-bench`
+fails `reset_min` with random synchronizers on the locked bench's own
+model (G-6 in `doc/design_review.rst`), so `make signoff` ends `signoff:
+OPEN`. Release 1.2 is **signed off** on layout c5. Its release run
+(`signoff run signoff/ibf_g150.toml --release`) on the same build also gave
+SIGNOFF PASS, but `signoff/pending` is not empty: the project's
+`g150-bench` row stays until the locked bench changes.
+The views in `views/g150/` are those of layout c5.
 
-Layout c4 (commits e6776dd and 2b05617, `make g150-final` in this checkout)
-builds the MAC region's tree again, keeps clock subtrees on one side of the
-SRAM rows, and adds a clock ECO stage. Its own clock check passes (2.631 ns
-of insertion and 0.423 ns of core_clk skew at the slow corner), and every
-other own check with it. With its views committed, `signoff run
-signoff/ibf_g150.toml --only timing,layout,logic,function,project --record`
-passed 27 checks and failed `electrical` alone, on one register D pin 1 ps
-over its slew limit (`coef_rdata[9]`, 2.508 ns against 2.507), and wrote
-the grade's rows of `runs/signoff.csv`. In a run of the decks alone, `lvs`
-and `drc` passed, the deck's extra rules included. Release 1.2 is **not
-signed off**. The views in `views/g150/` are those of layout c4.
-
-| figure | release 1.1 (r15) | release 1.2, c3 (r16) | release 1.2, c4 (r16) | target |
+| figure | release 1.1 (r17) | release 1.2, c4 (r16) | release 1.2, c5 (r17) | target |
 |---|---|---|---|---|
 | core_clk period | 7.14 ns | 6.66 ns | 6.66 ns | 6.66 ns |
-| setup, slow corner | +0.369 ns | +0.163 ns (flow) | +0.212 ns | 0 |
-| hold | +0.070 ns (fast) | +0.052 ns (flow, fast) | +0.024 ns (fast) | 0 |
-| insertion, slow corner | 2.607 ns | **3.031 ns** | 2.631 ns | 2.7 ns |
-| core_clk / rf_clk skew, slow corner | 0.529 / 0.414 ns | **0.800** / 0.426 ns | 0.423 / 0.415 ns | 0.6 / 0.5 ns |
+| setup, slow corner | +0.369 ns | +0.212 ns | +0.206 ns | 0 |
+| hold (fast corner) | +0.070 ns | +0.024 ns | +0.037 ns | 0 |
+| electrical (slew, capacitance) | pass | **1 pin over** | pass | pass |
+| insertion, slow / fast | 2.607 / 1.243 ns | 2.631 / 1.221 ns | 2.646 / 1.217 ns | 2.7 ns |
+| core_clk / rf_clk skew, slow corner | 0.529 / 0.414 ns | 0.423 / 0.415 ns | 0.523 / 0.415 ns | 0.6 / 0.5 ns |
+| worst gating setup slack, slow (regional enable) | 2.719 ns (r16) | 0.976 ns | 0.982 ns | 0 |
 | flops behind a clock gate | 91.4% | 91.4% | 91.4% | 90% |
-| idle power against full load | 6.4% | 6.7% | 6.6% | 15% |
-| power at the workload | 75.49 mW | not kept | 77.59 mW | |
-| static drop, worst rail | 0.127% | not kept | 0.136% (VSS) | 2% |
+| idle power against full load | 6.4% | 6.6% | 6.6% | 15% |
+| power at the workload | 75.49 mW | 77.59 mW | 77.62 mW | |
+| static drop, VDD / VSS | 0.127% / 0.116% | 0.115% / 0.136% | 0.117% / 0.137% | 2% |
 | latency, paced (bench) | 476.0 ns | 452.2 ns | 452.2 ns | 539.5 ns (grade) |
 | cycles a bunch | 31.966 | 31.979 | 31.979 | 32 (goal 32.5) |
-| cell area with SRAMs | 789,235 um2 | not kept | 802,060 um2 | |
-| DRC, LVS | clean, clean | not finished, clean | clean, clean | clean |
+| cell area without SRAMs | 789,235 um2 | 802,060 um2 | 802,511 um2 | |
+| DRC, LVS | clean, clean | clean, clean | clean, clean | clean |
 | footprint against release 1.1's LEF | | equal, 186 pins | equal, 186 pins | equal |
+| sign-off | PASS | FAIL (electrical) | **PASS** | PASS |
 
-![Release 1.2, layout c4](runs/g150_c4.png)
+The worst path of c5 is the read of a coefficient SRAM into its capture
+register: the SRAM's clock-to-output takes 5.67 ns of the 6.66 ns period
+at the slow corner (r17).
+
+![Release 1.2, layout c5](runs/g150_c5.png)
 
 ## Release 1.1
 
@@ -219,26 +224,30 @@ Closed:
   clone after the sign-off modes moved into each configuration (r16)
 - the grade's clock tree (r16): the MAC region's gate sited toward the
   clock's entry, fuller upper tree levels, clock subtrees kept on one side
-  of the SRAM rows, and a scripted clock ECO stage. On layout c4 the own
-  clock check passes at both corners (2.631 ns of insertion, 0.423 ns of
-  core_clk skew, 0.415 ns on rf_clk at the slow corner), with every other
-  own check, and the gating slack of every regional and fine gate is
-  positive in both modes
+  of the SRAM rows, and a scripted clock ECO stage, which on layout c5
+  also repairs slew and capacitance with a 5% margin (r17)
+- release 1.2 on layout c5 (r17): one `make signoff` on a new clone gave
+  SIGNOFF PASS on `signoff/ibf_g150.toml` with the decks, beside SIGNOFF
+  PASS on releases 1.0.1 and 1.1. The own clock check passes at both
+  corners (2.646 ns of insertion, 0.523 ns of core_clk skew, 0.415 ns on
+  rf_clk at the slow corner), every other own check, view check, the
+  footprint check and each bad input pass, and the gating slack of every
+  regional and fine gate is positive in both modes
 
 Open (`signoff/pending` lists each):
-- Release 1.2 is not signed off (r16). On layout c4 the own checks pass,
-  the clock check among them (2.631 ns of insertion, 0.423 ns of core_clk
-  skew), and sign-off without the decks failed on one register D pin 1 ps
-  over its slew limit (`coef_rdata[9]`, 2.508 ns against 2.507). No ECO
-  stage of the grade repairs slew with a margin against sign-off's
-  extraction. DRC and LVS passed on c4 in a run of the decks alone. `make signoff-g150`, the full `make signoff` and the
-  grade's release run have not run from a new clone; c4 was built in this
-  checkout.
+- Release 1.2's release with `signoff/pending` empty: `signoff run
+  signoff/ibf_g150.toml --release` gave SIGNOFF PASS on r17's build, but
+  the pending list holds the project's `g150-bench` row (the next item),
+  which sign-off does not read.
 - `reset_min` fails with random synchronizers at 6.66 ns on the locked
-  bench's own model (G-6 in `doc/design_review.rst`). The block behaves as
-  the interface states.
-- One `make signoff` of all three releases from a new clone has not run to
-  its end (r16).
+  bench's own model (G-6 in `doc/design_review.rst`, `make g150-bench`,
+  r16 and r17). The block behaves as the interface states. `tb/` is
+  locked, so the failing run stays as a listed miss.
+- No planted fault runs in the grade's configuration; the four planted
+  faults run on release 1.0.1.
+- The 1.x outputs of r17 were not compared byte for byte with r15's, since
+  no earlier build was on the machine. Their hashes are in the r17 record
+  for the next run; their sign-off figures equal r15's.
 - Three mutants still survive the bench. None changes a behaviour that the
   specification states: two move an issue or a link opening by one cycle
   that it leaves free, one is equal at the ports
@@ -307,5 +316,5 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
 
 `build/` holds every result and is never committed. A whole `make signoff`
-took 151 minutes on 8 threads in r15, about 110 of them for the frozen
-design and 41 for the ECO.
+of the three releases took 197 minutes in r17 (the 1.x build at 8 threads
+and the grade's at 6 beside it); the grade's part ended after 162 of them.
