@@ -29,3 +29,9 @@ build = "python3 tests/faults/carry_scan_enable.py"
 needs = ["build/flow/synth.v", "build/scan-final/ibf_scan.v"]
 command = "python3 tests/scan/run_scan_shift.py --netlist build/scan-final/ibf_scan.v --build build/faults/scan_shift --jobs 2"
 says = "FAIL: chains"
+
+# Wrong kicks in the frames that leave after a core reset
+[[fault]]
+name = "kick_flip_after_core_reset"
+patch = "tests/faults/kick_flip_after_core_reset.patch"
+fails = "bench:run/test=reset_min"

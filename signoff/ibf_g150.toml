@@ -69,3 +69,11 @@ built = "$layout/views/ibf_shift_slow.sdc"
 [[rebuilt]]
 committed = "views/g150/ibf_shift_fast.sdc"
 built = "$layout/views/ibf_shift_fast.sdc"
+
+# Wrong kicks in the frames that leave after a core reset, planted in the
+# sources and carried into the grade's copy
+[[fault]]
+name = "kick_flip_after_core_reset"
+patch = "tests/faults/kick_flip_after_core_reset.patch"
+build = "make g150-src"
+fails = "bench:run/test=reset_min"
