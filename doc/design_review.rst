@@ -246,8 +246,8 @@ Review of the 150 MHz grade
 ---------------------------
 
 Release 1.2 runs release 1.1's function with ``core_clk`` at 6.66 ns. The
-grade's plan names the five cases G-1 to G-5, and the grade's bench runs
-added G-6.
+grade's plan names the five cases G-1 to G-5, the grade's bench runs
+added G-6, and the runs of its correction (r18) added G-7.
 
 .. list-table::
    :header-rows: 1
@@ -312,9 +312,33 @@ added G-6.
        with the right kicks, as the interface allows. At 7.14 ns the same
        case needs ``rf_clk`` near 35 MHz, which ``reset_min`` never runs.
      - minor
-     - open. The bench is locked. The model change is one line in
-       ``resolve_tx`` (keep the next state of a resolved frame after a
-       reset as the state of the following frame), and it passed seeds 1
-       to 40 at 6.66 ns in a copy of the bench outside the repository.
-     - ``make g150-bench`` (listed in ``signoff/pending``; fails in runs
-       r16 and r17)
+     - closed in run r18 (commit 2a4a708). A frame from before a core
+       reset that the bench resolves after it leaves its next states to
+       the next such frame of its bunch; frames received after the reset
+       still start from the cleared state. The directed case
+       ``reset_pair`` (a minimum core reset swept across two frames of one
+       bunch in egress, at 42 and 35 MHz) fails on the old model at 7.14
+       and 6.66 ns with both synchronizer models and passes on the new
+       one. The bench's ``tb/ibf_tb.sv`` now differs from its locked copy
+       until that copy is renewed.
+     - ``reset_pair``, run alone and at the end of both ``reset_min``
+       runs; ``reset_min`` over seeds 1 to 40 at both periods, both
+       synchronizer models, 42 and 35 MHz (``runs/r18_seeds.py``); the
+       planted fault ``kick_flip_after_core_reset``
+   * - G-7
+     - The bench's egress monitor samples the outputs at the falling
+       ``rf_clk`` edge and fails if they are not zero while ``rf_rst_n``
+       is low. When the bench asserts ``rf_rst_n`` in the same picosecond
+       as that edge, the monitor can run before the block's asynchronous
+       reset has acted, and fails although the outputs clear in that same
+       time step. Found in run r18 with ``reset_min`` at 35 MHz, plain
+       synchronizers, 6.66 ns, seeds 4 and 25 of 40: the reset fell on the
+       edge to the picosecond and the block's rf reset still read 1 in the
+       monitor.
+     - minor
+     - open: a race of the bench, not of the block. The bench is locked,
+       and the release's bench change holds only G-6; the monitor needs to
+       sample after the reset has settled (for example skip the edge at
+       which ``rf_rst_n`` fell). Any rate can meet it by chance; the
+       design's runs of ``reset_min`` at 42 MHz did not.
+     - ``runs/r18_seeds.py`` variant ``race35`` (listed miss in run r18)
