@@ -147,3 +147,14 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 802,511
+   * - `r18 <r18_release_1_2_1.rst>`_
+     - release 1.2.1, the bench's model after a core reset (G-6): one
+       ``make signoff`` of the three releases from a new clone, layouts
+       equal to r17's byte for byte; every check passes but ``lock``
+       (bench changed, locked copy not yet renewed)
+     - +0.206
+     - 0
+     - +0.037
+     - 0
+     - 0 (kit deck), LVS clean
+     - 802,511

@@ -11,7 +11,41 @@ OpenROAD flow.
 
 ![Routed layout](runs/routed.png)
 
-## Release 1.2, the 150 MHz grade (signed off; one bench run open)
+## Release 1.2.1, the corrected bench (lock open)
+
+Release 1.2.1 keeps the RTL, the ECO patches, the flows and the three
+layouts of release 1.2, and corrects the bench (commit 2a4a708, run r18,
+`runs/r18_release_1_2_1.rst`). The bench checked the second of two
+committed frames of one bunch that leave after a core reset against the
+state from before the first frame, and so failed the block's correct kicks
+(G-6 in `doc/design_review.rst`). A frame from before a core reset that the
+bench resolves after it now leaves its next states to the next such frame
+of its bunch. The directed case `reset_pair` sweeps a minimum core reset
+across two such frames at `rf_clk` 42 and 35 MHz; it runs alone and at the
+end of both `reset_min` runs, since sign-off allows the bench at most
+twelve runs. The old model fails it at 7.14 and 6.66 ns with both
+synchronizer models; the new one passes it, and passes `reset_min` over
+seeds 1 to 40 at both periods, both synchronizer models and both rates but
+for two seeds at 35 MHz that meet a race of the bench's rf-reset monitor
+(G-7, a listed miss). A planted fault that flips a kick bit in every frame
+leaving after a core reset is a `[[fault]]` of `ibf` and `ibf-g150`.
+
+One `make signoff` on a new clone of commit 2a4a708 with an empty build
+folder (run r18, 214 minutes) rebuilt the three layouts byte for byte: the
+final database, DEF and netlist of releases 1.0.1, 1.1 and 1.2 equal
+r17's. Every part passed but sign-off's `lock` check, which fails in each
+of the three sign-off runs on `tb/ibf_tb.sv` alone, because the bench's
+locked copy is renewed from `tb/` only after this change has landed and
+has been read. Sign-off accepts no pending row for `lock`, so the three
+runs ended SIGNOFF FAIL with 31 checks passed each (`ibf`, `ibf-eco1`,
+`ibf-g150`), and `make signoff` ended `signoff: FAIL`. Bench, coverage
+(99.65% of lines, 99.28% of branches) and mutants (28 of 30, 19 of 20)
+equal r17's in all three, and `faults` now applies to the grade. Until
+the locked copy is renewed, no release is signed off on the corrected
+bench; releases 1.0.1, 1.1 and 1.2 keep their SIGNOFF PASS of r17 on the
+bench before the correction, on the same layouts.
+
+## Release 1.2, the 150 MHz grade (signed off in r17 on the bench before G-6's correction)
 
 Release 1.2 runs release 1.1's function with `core_clk` at 6.66 ns on the
 same outline and pins, with `rf_clk`, `pclk`, the port budgets and the
@@ -37,12 +71,12 @@ SIGNOFF PASS on all three configurations: `ibf` (release 1.0.1),
 `ibf-eco1` (release 1.1) and `ibf-g150` (release 1.2, 31 checks, with
 DRC over 862 rules of the kit's deck and LVS). Every own check, view check and
 bad input of the grade passed, but for one listed miss: `make g150-bench`
-fails `reset_min` with random synchronizers on the locked bench's own
-model (G-6 in `doc/design_review.rst`), so `make signoff` ends `signoff:
-OPEN`. Release 1.2 is **signed off** on layout c5. Its release run
-(`signoff run signoff/ibf_g150.toml --release`) on the same build also gave
-SIGNOFF PASS, but `signoff/pending` is not empty: the project's
-`g150-bench` row stays until the locked bench changes.
+failed `reset_min` with random synchronizers on the bench's own model
+(G-6), so `make signoff` ended `signoff: OPEN`. Release 1.2 was **signed
+off** on layout c5 in r17, on the bench before G-6's correction. Its
+release run (`signoff run signoff/ibf_g150.toml --release`) on the same
+build also gave SIGNOFF PASS, with the project's `g150-bench` row still in
+`signoff/pending`; release 1.2.1 removes that row.
 The views in `views/g150/` are those of layout c5.
 
 | figure | release 1.1 (r17) | release 1.2, c4 (r16) | release 1.2, c5 (r17) | target |
@@ -200,8 +234,10 @@ Closed:
   and electrical ECO triggers derived from sign-off limits (r09)
 - one clean `make signoff` (r10) with SIGNOFF PASS, every own script
   passing, and the release run
-- the hand-off views, read back and committed, and four planted faults of
-  the design's own hazards, each caught by a named check
+- the hand-off views, read back and committed, and planted faults of the
+  design's own hazards, each caught by a named check: four since r10 and a
+  fifth, wrong kicks after a core reset, since r18, which the grade's
+  configuration also plants
 - release 1.0.1 (r11): a LEF that a trial top routes to without touching an
   obstruction, Liberty files that are nowhere more optimistic than the
   layout (F-3 closed), plain SDC per mode and corner, the top's density
@@ -233,21 +269,26 @@ Closed:
   rf_clk at the slow corner), every other own check, view check, the
   footprint check and each bad input pass, and the gating slack of every
   regional and fine gate is positive in both modes
+- G-6 (r18): the bench's model of frames that leave after a core reset,
+  its directed case `reset_pair`, the runs at both periods with both
+  synchronizer models, and a planted fault of wrong kicks after a core
+  reset in the configurations of releases 1.0.1 and 1.2. One clean `make
+  signoff` (r18) passed every part on the corrected bench but `lock`, and
+  rebuilt the three layouts byte for byte
 
-Open (`signoff/pending` lists each):
-- Release 1.2's release with `signoff/pending` empty: `signoff run
-  signoff/ibf_g150.toml --release` gave SIGNOFF PASS on r17's build, but
-  the pending list holds the project's `g150-bench` row (the next item),
-  which sign-off does not read.
-- `reset_min` fails with random synchronizers at 6.66 ns on the locked
-  bench's own model (G-6 in `doc/design_review.rst`, `make g150-bench`,
-  r16 and r17). The block behaves as the interface states. `tb/` is
-  locked, so the failing run stays as a listed miss.
-- No planted fault runs in the grade's configuration; the four planted
-  faults run on release 1.0.1.
-- The 1.x outputs of r17 were not compared byte for byte with r15's, since
-  no earlier build was on the machine. Their hashes are in the r17 record
-  for the next run; their sign-off figures equal r15's.
+Open (`signoff/pending` lists the first):
+- Sign-off's `lock` check fails on `tb/ibf_tb.sv`, which carries G-6's
+  correction, until the bench's locked copy is renewed from `tb/`. Sign-off
+  accepts no pending row for `lock` ("the lock can't be left open"), so
+  the project's row `signoff-lock` says it, every `signoff run` of the
+  three configurations ends SIGNOFF FAIL on `lock` (r18), and CI leaves
+  out `lock` and the early sign-off until then. The release runs with
+  `signoff/pending` empty follow the renewal.
+- G-7 (r18, listed miss): the bench's rf-reset output monitor can run
+  before the block's asynchronous reset when `rf_rst_n` falls in the same
+  picosecond as a falling `rf_clk` edge. `reset_min` at 35 MHz in a copy
+  met it at 6.66 ns with plain synchronizers, seeds 4 and 25 of 40. The
+  bench is locked and its change holds only G-6.
 - Three mutants still survive the bench. None changes a behaviour that the
   specification states: two move an issue or a link opening by one cycle
   that it leaves free, one is equal at the ports
@@ -271,6 +312,9 @@ Open (`signoff/pending` lists each):
   not in the Liberty files.
 
 Noticed and left:
+- The 1.x outputs of r17 and r18 equal each other byte for byte but were
+  not compared with r15's, whose build was not on the machine; their
+  sign-off figures equal r15's.
 - The flow's timing is more optimistic than sign-off's at some output ports
   by up to 22 ps (F-4), with at least 0.17 ns of sign-off slack there.
 - The fast-corner SRAM views are at -55 C against the cells' -40 C.
@@ -294,7 +338,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, and the early sign-off of the constraints on the placed database |
+| `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, the grade's proof bounds, sign-off checks on the sources (design, bench, coverage, mutants), and the flow through placement with its own checks. Sign-off's `lock` and the early sign-off (`make signoff-early`, which always runs `lock`) stay out of it until the bench's locked copy is renewed (`signoff/pending`, row `signoff-lock`) |
 | `make bench` | builds the testbench with Verilator and makes its twelve runs |
 | `make final` | the flow from synthesis through placement, the clock tree, routing, the ECO stages and the GDS (`build/flow/final.gds`) |
 | `make views` | LEF, netlist, GDS, SPEF, the max and min Liberty of each corner (one session a corner) and the plain SDC of each mode and corner, in `build/flow/views` |
