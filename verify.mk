@@ -23,20 +23,16 @@ bench:
 bench-random-sync:
 	python3 tb/run_bench.py --jobs 8 --random-sync
 
-# Sign-off checks that need only the sources, coverage among them. lock is
-# left out while tb/ibf_tb.sv waits for its locked copy (signoff/pending,
-# row signoff-lock), and comes back when the copy is renewed.
+# Sign-off checks that need only the sources, coverage among them
 signoff-function:
-	signoff run signoff/ibf.toml --only design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run signoff/ibf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # Constraints of both modes on the placed database
 signoff-early: place
 	signoff run signoff/ibf.toml --early build/flow/placed.odb -j 8 --out $(SIGNOFF_OUT)/early
 
-# Continuous integration. signoff-early always runs lock, so it stays out
-# while the lock is open (signoff/pending, row signoff-lock); ci-flow keeps
-# the own constraint checks of both modes.
-ci: model-test vectors-check formal formal-kick formal-kick-bad g150-formal-bounds g150-formal-bounds-bad signoff-function ci-flow
+# Continuous integration
+ci: model-test vectors-check formal formal-kick formal-kick-bad g150-formal-bounds g150-formal-bounds-bad signoff-function ci-flow signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Prove the crossing link: safety, the broken variant that must fail, and reachability

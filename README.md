@@ -276,14 +276,12 @@ Closed:
   signoff` (r18) passed every part on the corrected bench but `lock`, and
   rebuilt the three layouts byte for byte
 
-Open (`signoff/pending` lists the first):
-- Sign-off's `lock` check fails on `tb/ibf_tb.sv`, which carries G-6's
-  correction, until the bench's locked copy is renewed from `tb/`. Sign-off
-  accepts no pending row for `lock` ("the lock can't be left open"), so
-  the project's row `signoff-lock` says it, every `signoff run` of the
-  three configurations ends SIGNOFF FAIL on `lock` (r18), and CI leaves
-  out `lock` and the early sign-off until then. The release runs with
-  `signoff/pending` empty follow the renewal.
+Open (`signoff/pending` is empty):
+- The bench's locked copy now equals `tb/ibf_tb.sv` of commit 2a4a708, so
+  sign-off's `lock` check passes, and `lock` and the early sign-off are
+  back in `make ci`. No `make signoff` has run on the renewed lock yet, so
+  the three releases keep their SIGNOFF PASS of r17, on the bench before
+  G-6's correction.
 - G-7 (r18, listed miss): the bench's rf-reset output monitor can run
   before the block's asynchronous reset when `rf_rst_n` falls in the same
   picosecond as a falling `rf_clk` edge. `reset_min` at 35 MHz in a copy
@@ -338,7 +336,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, the grade's proof bounds, sign-off checks on the sources (design, bench, coverage, mutants), and the flow through placement with its own checks. Sign-off's `lock` and the early sign-off (`make signoff-early`, which always runs `lock`) stay out of it until the bench's locked copy is renewed (`signoff/pending`, row `signoff-lock`) |
+| `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, the grade's proof bounds, sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through placement with its own checks, and the early sign-off of both modes on the placed database |
 | `make bench` | builds the testbench with Verilator and makes its twelve runs |
 | `make final` | the flow from synthesis through placement, the clock tree, routing, the ECO stages and the GDS (`build/flow/final.gds`) |
 | `make views` | LEF, netlist, GDS, SPEF, the max and min Liberty of each corner (one session a corner) and the plain SDC of each mode and corner, in `build/flow/views` |
