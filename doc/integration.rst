@@ -233,7 +233,7 @@ reset is low.
      - 4 ``pclk`` cycles (80 ns)
 
 Each pair of domains is running again within 20 cycles of its slower clock
-after the last reset is released. Software then sets ``CORE_RUN`` and
+after the later of the pair's two resets is released. Software then sets ``CORE_RUN`` and
 ``RF_RUN``, as ``doc/interface.rst`` describes.
 
 Test
@@ -371,7 +371,7 @@ each rail to 2%.
      - 4 ``core_clk`` cycles (28.6 ns)
      - 28.6 ns (4.3 ``core_clk`` cycles)
      - 28.6 / 6.66 = 4.29, the length that the testbench applies
-   * - core and pclk domains running again after the last reset
+   * - core and pclk domains running again after the later of their resets
      - 20 cycles of the slower clock
      - 20 ``pclk`` cycles (400 ns)
      - ``pclk`` is still the slower clock, 20 x 20 ns

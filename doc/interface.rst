@@ -149,7 +149,7 @@ Ports
      - 1
      - pclk
      - south
-     - transfer failed, no effect
+     - transfer failed
    * - ``scan_en``
      - in
      - 1
@@ -221,7 +221,8 @@ after its eighth word.
      - the word is ignored and ``FRAMING_COUNT`` counts one
    * - frame start while ``RF_RUN`` or ``CORE_RUN`` is clear, the core link
        is not running, or the buffer is full
-     - the whole frame is dropped and ``DROP_COUNT`` counts one
+     - the whole frame is dropped and ``DROP_COUNT`` counts one. The frame
+       stays open until its eighth word
 
 Two frames for the same bunch number may be in the buffer together. They are
 processed in arrival order, the second after the first has left the array.
@@ -247,13 +248,16 @@ APB4 slave
 ----------
 
 APB transfers follow AMBA APB4. ``PREADY``, ``PRDATA`` and ``PSLVERR`` come
-from registers. Registers of the pclk domain answer without wait states, except a transfer
-whose setup phase falls in the last two cycles of the ``presetn`` release,
-which takes one wait state.
-Registers of the core and rf domains, and the coefficient window, are reached
-through request and acknowledge handshakes and answer after wait states
-(about 8 pclk cycles, plus the wait for a free SRAM cycle in the coefficient
-window). ``PSLVERR`` marks a transfer that had no effect.
+from registers. Registers of the pclk domain answer without wait states. A
+transfer whose setup phase is sampled at the first or second ``pclk`` edge
+after ``presetn`` rises takes two or one wait states. Registers of the core
+and rf domains, and the coefficient window, are reached through request and
+acknowledge handshakes. A core register answers after at most 5 wait states
+and an rf register after at most 9 (at 35 MHz). The coefficient window
+answers after at most 6 wait states plus the wait for a free SRAM cycle, and
+a ``SET_SELECT`` write waits as the set switch below describes. ``PSLVERR``
+marks a failed transfer, which has no effect unless a core or rf reset ended
+it.
 
 Register map
 ~~~~~~~~~~~~
@@ -342,15 +346,20 @@ Register map
      - see below
 
 Unused bits read as zero. A write to an unmapped address or to a read-only
-register has no effect and ends with ``PSLVERR``. A read of an unmapped
-address returns zero with ``PSLVERR``. ``BASELINE_COMMIT`` reads as zero
+register has no effect, and a read of an unmapped address returns zero. Both
+end with ``PSLVERR`` without wait states. ``BASELINE_COMMIT`` reads as zero
 without error.
 
 ``CORE_RUN`` and ``RF_RUN`` are cleared by their own domain's reset and set
 only by software. Frames are dropped at ingress until both are set, so that
-processing never runs on lost or unknown configuration. After power-up, load
-the coefficients and baselines, commit the baselines, select the set, and
-then set both run bits.
+processing never runs on lost or unknown configuration. ``RF_RUN`` acts only
+at frame starts. Clearing ``CORE_RUN`` also stops phase 1 issue, so frames
+already in the ingress buffer wait and are processed when ``CORE_RUN`` is set
+again. A run-bit write applies to every frame whose first word is sampled at
+the third ``rf_clk`` edge after the write completes or later. A frame that
+starts earlier may see either value. After power-up, load the coefficients
+and baselines, commit the baselines, select the set, and then set both run
+bits.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -374,18 +383,27 @@ A write to ``SET_SELECT`` applies to every bunch whose phase 1 issues after
 the write reaches the core, while a bunch already in flight finishes with the
 set it latched. The write completes (``PREADY``) only when no bunch that uses
 the previous set is still in flight. From then on the previous set may be
-rewritten safely. Without traffic the write completes at once.
+rewritten safely. A write of the value that ``SET_SELECT`` already holds
+completes without waiting for bunches in flight. Such a write, and any write
+without bunches in flight, completes after at most 6 wait states. Under
+traffic the bunches in flight finish their phases and drain first, so the
+write completes after at most 33 wait states, plus any time that their
+phase 2 waits for egress space.
 
 Baseline commit
 ~~~~~~~~~~~~~~~
 
 Writing 1 to ``BASELINE_COMMIT`` copies all sixteen shadow baselines to the
-active baselines between two frames: at once if no frame is open at ingress,
-otherwise when the open frame ends. Every frame therefore uses one whole
-baseline set. ``STATUS`` bit 2 is set until the copy is done. A write to a
-``BASELINE`` register or to ``BASELINE_COMMIT`` while a commit is pending ends
-with ``PSLVERR`` and has no effect, and so does writing 1 to
-``BASELINE_COMMIT`` while the rf link is not running. Writing 0 has no effect.
+active baselines between two frames: within 4 ``rf_clk`` cycles after the
+write completes if no frame is open at ingress, otherwise when the open frame
+ends. A frame cut short by ``rx_first`` passes the wait to the frame that
+replaces it. Every frame therefore uses one whole baseline set. ``STATUS``
+bit 2 is set until the copy is done, and reads 0 in a transfer whose setup
+phase is sampled at the fifth ``pclk`` edge after the copy or later. A write
+to a ``BASELINE`` register or to ``BASELINE_COMMIT`` while a commit is
+pending ends with ``PSLVERR`` and has no effect, and so does writing 1 to
+``BASELINE_COMMIT`` while the rf link is not running. Writing 0 with no
+commit pending has no effect and ends without error.
 A commit is abandoned if the rf link stops, and the bit is then cleared once
 the pclk side of the link has cleared.
 
@@ -442,8 +460,9 @@ Outcome where requests meet
        loses a kick frame here when two phase 2 issues meet the last free
        slot (finding F-1). Release 1.1 waits as the row above says. The
        bench's rf-stop trial stops ``rf_clk`` for 12 us with 33 frames in
-       the block; an APB access to an rf register while ``rf_clk`` is
-       stopped is not tested
+       the block. An access to an rf register, and a ``SET_SELECT`` write
+       that waits for a bunch whose phase 2 waits for egress space, hold
+       ``PREADY`` low until ``rf_clk`` runs again, so the APB bus waits too
    * - egress buffer empty
      - ``tx_valid`` stays low
    * - frame for a bunch number still in the array
@@ -467,7 +486,8 @@ Outcome where requests meet
        effect
    * - ``rf_rst_n``, or the core-rf link stopping, during an ingress frame
      - the frame is dropped without a count (only drops at a frame start are
-       counted in ``DROP_COUNT``)
+       counted in ``DROP_COUNT``). After a link stop the rest of the frame is
+       ignored without a count
    * - ``rf_rst_n`` during a tx frame
      - the frame stops at once, and ``tx_valid`` falls
    * - ``core_rst_n`` during a tx frame

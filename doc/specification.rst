@@ -599,7 +599,7 @@ side that resets after its peer has released does not wait forever, and the
 clear flag falls one edge after hold rises, so the peer never sees a false
 release. These rules were found by the link proof in ``formal/``, which also
 shows that each pair is running again within 20 cycles of its slower clock
-after the last reset.
+after the later of its two resets is released.
 
 A side is quiet when no transfer that reads the crossing is under way. For
 the core side of the ingress buffer this is when no phase 1 is reading the
@@ -649,7 +649,7 @@ slowest rate of that clock (``core_rst_n`` 28.6 ns, ``rf_rst_n`` 114.3 ns,
 asynchronous assertion of every flop of the domain and the two-stage reset
 synchronizer, and the link exchange then runs on its own after release. The
 links are running again within 20 cycles of the slower clock of each pair
-after the last reset is released.
+after the later of the pair's two resets is released.
 
 Test and power
 --------------
@@ -794,7 +794,7 @@ rounding of its 140 MHz figure.
      - 3 to 5
      - 23.8 ns / 6.67 ns = 3.57 to 28.57 ns / 6.66 ns = 4.29 (3.33 to 4.00
        at 7.14 ns)
-   * - core-apb link running after the last reset
+   * - core-apb link running after the later of its two resets
      - 20 cycles of the slower clock
      - 20 ``pclk`` cycles (400 ns)
      - ``pclk`` is still the slower clock, 20 x 20 ns
