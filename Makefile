@@ -5,7 +5,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include verify.mk
-include eco/eco.mk
 include g150/g150.mk
 
 # ---------------------------------------------------------------------------
@@ -511,19 +510,18 @@ scan-shift-final: final
 
 # The scan shift of the final netlist comes first, because a planted fault
 # of the sign-off run shifts its netlist. The views are read back before the
-# sign-off run compares them with the committed ones. ECO 1 (eco/eco.mk) is
-# then applied to the final layout and signed off on its own configuration.
+# sign-off run compares them with the committed ones.
 signoff-1x: views
 	@failed=""; \
 	for target in scan-shift-final check-views check-views-bad lef-trial lef-trial-bad views-liberty views-liberty-bad \
-	        signoff-run signoff-own signoff-own-bad eco-signoff; do \
+	        signoff-run signoff-own signoff-own-bad bench-f1 bench-f1-bad formal-commit; do \
 	    echo "signoff-1x: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-1x: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-1x: PASS"
 
-# Releases 1.0.1 and 1.1 on the 1.x build, and the 150 MHz grade (g150/g150.mk)
+# The 140 MHz release on the 1.x build, and the 150 MHz grade (g150/g150.mk)
 # beside it in its own copy
 signoff:
 	@mkdir -p $(G150)

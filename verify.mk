@@ -23,6 +23,65 @@ bench:
 bench-random-sync:
 	python3 tb/run_bench.py --jobs 8 --random-sync
 
+# The F-1 trial: eco/f1_bench.patch adds to the sweep run a stop of rf_clk
+# with 33 frames held, so that two phase 2 issues in a row meet one free
+# egress slot. Every run must pass with both synchronizer models.
+BENCH_F1 := build/bench_f1
+F1_RULE := (egress_spare || !phase2_ending)
+
+.PHONY: bench-f1-src bench-f1 bench-f1-bad
+
+bench-f1-src:
+	@rm -rf $(BENCH_F1)
+	@mkdir -p $(BENCH_F1)/tests
+	@cp -r rtl tb design.json $(BENCH_F1)/
+	@cp -r tests/cases $(BENCH_F1)/tests/
+	patch -s -p1 -d $(BENCH_F1) < eco/f1_bench.patch
+
+bench-f1: bench-f1-src
+	@failed=""; \
+	for model in plain random_sync; do \
+	    option=""; [ $$model = random_sync ] && option=--random-sync; \
+	    log=$(BENCH_F1)/bench_$$model.log; \
+	    echo "bench-f1: $$model synchronizers, log in $$log"; \
+	    (cd $(BENCH_F1) && python3 tb/run_bench.py --jobs 4 $$option) > $$log 2>&1 || true; \
+	    grep -E "^\+test=.* FAIL|runs passed|build failed" $$log || true; \
+	    grep -q "^12 of 12 runs passed" $$log || failed="$$failed $$model"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-f1: FAIL:$$failed"; exit 1; fi; \
+	echo "bench-f1: PASS"
+
+# Without the second-slot rule of phase 2 issue the trial must fail the
+# sweep run, with every other run passing
+bench-f1-bad: bench-f1-src
+	@sed -i 's/ && $(F1_RULE));/);/' $(BENCH_F1)/rtl/ibf_sequencer.sv
+	@if grep -qF '$(F1_RULE)' $(BENCH_F1)/rtl/ibf_sequencer.sv; then \
+	    echo "bench-f1-bad: the second-slot rule was not removed"; exit 1; fi
+	@echo "bench-f1-bad: the trial without the second-slot rule, log in $(BENCH_F1)/bench.log"
+	@if (cd $(BENCH_F1) && python3 tb/run_bench.py --jobs 4) > $(BENCH_F1)/bench.log 2>&1; then \
+	    tail -n 14 $(BENCH_F1)/bench.log; echo "bench-f1-bad: FAILED, every run passed"; exit 1; fi
+	@grep -E "^\+test=|ERROR|runs passed" $(BENCH_F1)/bench.log
+	@grep -q "^11 of 12 runs passed" $(BENCH_F1)/bench.log && \
+	    grep -qE "^\+test=sweep +FAIL" $(BENCH_F1)/bench.log && \
+	    grep -q "bunches written, but .* tx frames and 0 dropped kicks" $(BENCH_F1)/bench.log || \
+	    { echo "bench-f1-bad: FAILED for another reason"; exit 1; }
+	@echo "bench-f1-bad: rejected as expected, a kick frame is lost uncounted"
+
+# Kick commits through the crossing buffer, and the reach task that must
+# fail. commit takes about 8 minutes.
+.PHONY: formal-commit
+formal-commit:
+	@mkdir -p build/formal
+	@for task in commit commit_reach; do \
+	    echo "formal-commit: $$task"; \
+	    rm -rf build/formal/kick_$$task; \
+	    (cd formal && sby -f kick_drop.sby $$task -d ../build/formal/kick_$$task > /dev/null) || \
+	        { tail -n 20 build/formal/kick_$$task/logfile.txt; exit 1; }; \
+	    tail -n 1 build/formal/kick_$$task/logfile.txt; \
+	done
+	@grep -q 'DONE (PASS' build/formal/kick_commit/logfile.txt || { echo "formal-commit: commit did not pass"; exit 1; }
+	@grep -q 'DONE (FAIL' build/formal/kick_commit_reach/logfile.txt || { echo "formal-commit: commit_reach did not fail"; exit 1; }
+
 # Sign-off checks that need only the sources, coverage among them
 signoff-function:
 	signoff run signoff/ibf.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function

@@ -9,6 +9,7 @@ module kick_drop_props (
   input logic [4:0] frame_bunch,
   input logic       link_running,
   input logic       egress_space,
+  input logic       egress_spare,
   input logic [4:0] egress_slot,
   input logic       core_run,
   input logic [2:0] core_set,
@@ -23,8 +24,17 @@ module kick_drop_props (
   logic egress_commit;
   logic kick_drop;
   logic started;
+  logic core_clk_before;
+  logic seq_clk_before;
+  logic reset_before;
+  logic [1:0] core_edges;
+  logic [1:0] seq_edges;
+  logic reset_done;
 
   initial started = 1'b0;
+  initial core_edges = 2'd0;
+  initial seq_edges = 2'd0;
+  initial reset_done = 1'b0;
 
   // The enable is free, and it is latched while core_clk is low as in the
   // regional gate, so seq_clk is core_clk with any of its pulses removed.
@@ -50,6 +60,7 @@ module kick_drop_props (
     .core_quiet          (),
     .link_running        (link_running),
     .egress_space        (egress_space),
+    .egress_spare        (egress_spare),
     .egress_slot         (egress_slot),
     .egress_write        (),
     .egress_address      (),
@@ -89,20 +100,50 @@ module kick_drop_props (
       assume (!core_rst_n);
     end
 
-    // count a commit that the buffer refuses
-    if (egress_commit && !link_running) begin
-      assert (kick_drop);
+    // The registers take the reset on a clock edge, so hold each reset until
+    // core_clk and seq_clk have risen twice in it, as the minimum reset length
+    // and the regional gates, which open in reset, ensure in the block.
+    core_clk_before <= core_clk;
+    seq_clk_before  <= seq_clk;
+    reset_before    <= !core_rst_n;
+    if (core_rst_n) begin
+      core_edges <= 2'd0;
+      seq_edges  <= 2'd0;
+    end else begin
+      if (core_clk && !core_clk_before && (core_edges != 2'd2)) begin
+        core_edges <= core_edges + 2'd1;
+      end
+      if (seq_clk && !seq_clk_before && (seq_edges != 2'd2)) begin
+        seq_edges <= seq_edges + 2'd1;
+      end
+    end
+    if (started && reset_before && ((core_edges != 2'd2) || (seq_edges != 2'd2))) begin
+      assume (!core_rst_n);
     end
 
-    // never count a commit that the buffer takes
-    assert (!(kick_drop && egress_commit && link_running));
+    // judge the outputs once the first reset has acted
+    if ((core_edges == 2'd2) && (seq_edges == 2'd2)) begin
+      reset_done <= 1'b1;
+    end
+
+    if (reset_done) begin
+      // count a commit that the buffer refuses
+      if (egress_commit && !link_running) begin
+        assert (kick_drop);
+      end
+
+      // never count a commit that the buffer takes
+      assert (!(kick_drop && egress_commit && link_running));
+    end
   end
 
   // reachability
   always_ff @(posedge formal_clock) begin
-    cover (egress_commit && link_running);
-    cover (egress_commit && !link_running);
-    cover (kick_drop && !egress_commit);
+    if (reset_done) begin
+      cover (egress_commit && link_running);
+      cover (egress_commit && !link_running);
+      cover (kick_drop && !egress_commit);
+    end
   end
 
 endmodule

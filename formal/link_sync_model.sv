@@ -27,7 +27,6 @@ module ibf_sync #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= '0;
-      q      <= '0;
     end else begin
       for (int i = 0; i < WIDTH; i++) begin
         if (resolve_old[i] & (d[i] != d_before[i])) begin
@@ -36,8 +35,12 @@ module ibf_sync #(
           stage1[i] <= d[i];
         end
       end
-      q <= stage1;
     end
+  end
+
+  // output stage without reset, as in the RTL
+  always_ff @(posedge clk) begin
+    q <= stage1;
   end
 
 endmodule

@@ -55,16 +55,19 @@ g150-bench: g150-src
 	if [ -n "$$failed" ]; then echo "g150-bench: FAIL:$$failed"; exit 1; fi; \
 	echo "g150-bench: PASS"
 
-# The patched bench on the frozen RTL at the grade's period must fail the
-# sweep run on the F-1 trial, with every other run passing
+# Without the second-slot rule of phase 2 issue, the F-1 trial at the
+# grade's period must fail the sweep run, with every other run passing
 g150-bench-bad:
 	@rm -rf $(G150_FROZEN_BENCH)
 	@mkdir -p $(G150_FROZEN_BENCH)/tests
 	@cp -r rtl tb $(G150_FROZEN_BENCH)/
 	@cp -r tests/cases $(G150_FROZEN_BENCH)/tests/
 	patch -s -p1 -d $(G150_FROZEN_BENCH) < eco/f1_bench.patch
+	@sed -i 's/ && $(F1_RULE));/);/' $(G150_FROZEN_BENCH)/rtl/ibf_sequencer.sv
+	@if grep -qF '$(F1_RULE)' $(G150_FROZEN_BENCH)/rtl/ibf_sequencer.sv; then \
+	    echo "g150-bench-bad: the second-slot rule was not removed"; exit 1; fi
 	@python3 g150/g150_design.py --period $(G150_PERIOD) --copy $(G150_FROZEN_BENCH) --out $(G150_FROZEN_BENCH)/ibf_g150.json
-	@echo "g150-bench-bad: the patched bench on the frozen RTL, log in $(G150_FROZEN_BENCH)/bench.log"
+	@echo "g150-bench-bad: the trial without the second-slot rule, log in $(G150_FROZEN_BENCH)/bench.log"
 	@if (cd $(G150_FROZEN_BENCH) && python3 tb/run_bench.py --jobs 4) > $(G150_FROZEN_BENCH)/bench.log 2>&1; then \
 	    tail -n 14 $(G150_FROZEN_BENCH)/bench.log; echo "g150-bench-bad: FAILED, every run passed"; exit 1; fi
 	@grep -E "^\+test=|ERROR|runs passed" $(G150_FROZEN_BENCH)/bench.log
@@ -72,7 +75,7 @@ g150-bench-bad:
 	    grep -qE "^\+test=sweep +FAIL" $(G150_FROZEN_BENCH)/bench.log && \
 	    grep -q "bunches written, but .* tx frames and 0 dropped kicks" $(G150_FROZEN_BENCH)/bench.log || \
 	    { echo "g150-bench-bad: FAILED for another reason"; exit 1; }
-	@echo "g150-bench-bad: rejected as expected, the frozen RTL loses a kick frame uncounted at $(G150_PERIOD) ns"
+	@echo "g150-bench-bad: rejected as expected, a kick frame is lost uncounted at $(G150_PERIOD) ns"
 
 # A design file at the grade's period against the project's constraints must
 # fail the clock pin trace on its period line

@@ -1,4 +1,4 @@
-# Release 1.2: the 150 MHz grade of release 1.1 on the same outline and pins
+# The 150 MHz grade on the outline and pins of release 1.1
 
 G150_PERIOD := 6.66
 G150 := build/g150
@@ -6,11 +6,11 @@ G150_WORK := $(G150)/work
 G150_FLOW := $(G150_WORK)/build/flow
 G150_DESIGN := $(G150)/ibf_g150.json
 G150_RELEASE := views/eco1/ibf.lef
-G150_PATCHES := eco/f1_rtl.patch eco/f1_bench.patch eco/f1_formal.patch
+G150_PATCHES := eco/f1_bench.patch
 
 .PHONY: g150-src
 
-# The grade's copy: the frozen sources with release 1.1's patches, the
+# The grade's copy: the sources with the F-1 trial in the bench, the
 # grade's constraints and design file. The copy's build folder is kept, so
 # that its stages rerun only when their inputs' content changes.
 g150-src:

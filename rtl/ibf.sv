@@ -69,6 +69,7 @@ module ibf (
 
   // egress frames
   logic        egress_space;
+  logic        egress_spare;
   logic [4:0]  egress_slot;
   logic        egress_write;
   logic [7:0]  egress_address;
@@ -262,6 +263,7 @@ module ibf (
     .ingress_address       (ingress_address),
     .ingress_word          (ingress_word),
     .egress_space          (egress_space),
+    .egress_spare          (egress_spare),
     .egress_slot           (egress_slot),
     .egress_write          (egress_write),
     .egress_address        (egress_address),
@@ -335,6 +337,7 @@ module ibf (
     .core_quiet          (core_quiet),
     .link_running        (link_running),
     .egress_space        (egress_space),
+    .egress_spare        (egress_spare),
     .egress_slot         (egress_slot),
     .egress_write        (egress_write),
     .egress_address      (egress_address),

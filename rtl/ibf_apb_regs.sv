@@ -55,6 +55,8 @@ module ibf_apb_regs (
 
   // pclk side
   apb_state_t  apb_state;
+  logic        apb_reset_q;
+  logic        apb_active;
   logic        apb_start;
   logic        apb_complete;
   logic        core_issue;
@@ -136,7 +138,8 @@ module ibf_apb_regs (
     .peer_clear (core_apb_clear),
     .hold       (apb_core_hold),
     .clear      (apb_core_clear),
-    .running    (core_link_up),
+    .running    (),
+    .passing    (core_link_up),
     .clear_now  (apb_core_clear_now)
   );
 
@@ -148,7 +151,8 @@ module ibf_apb_regs (
     .peer_clear (rf_apb_clear),
     .hold       (apb_rf_hold),
     .clear      (apb_rf_clear),
-    .running    (rf_link_up),
+    .running    (),
+    .passing    (rf_link_up),
     .clear_now  (apb_rf_clear_now)
   );
 
@@ -180,12 +184,21 @@ module ibf_apb_regs (
     .q     (commit_ack_seen)
   );
 
+  // Apply the local reset from the first pclk edge after it asserts, so that
+  // the load enables of the hold, shadow and toggle registers change only at
+  // clock edges. The release is not delayed.
+  always_ff @(posedge pclk) begin
+    apb_reset_q <= apb_rst_n;
+  end
+
+  assign apb_active = apb_rst_n | apb_reset_q;
+
   // Start in the setup phase, or in the access phase when the setup phase
   // fell into the last cycles of a reset, so that no transfer hangs.
   assign apb_complete = apb_psel & apb_penable & apb_pready;
-  // Take no transfer while the local reset is asserted, because the shadow
-  // and hold registers have no reset of their own.
-  assign apb_start    = apb_rst_n & apb_psel & !apb_complete & (apb_state == APB_IDLE);
+  // Take no transfer while the reset acts, because the shadow and hold
+  // registers have no reset of their own.
+  assign apb_start    = apb_active & apb_psel & !apb_complete & (apb_state == APB_IDLE);
   assign word_address = apb_paddr;
 
   assign select_id            = word_address == 12'h000;
@@ -204,8 +217,8 @@ module ibf_apb_regs (
   assign commit_issue = apb_start & select_commit & apb_pwrite & apb_pwdata[0] & !commit_pending & rf_link_up;
 
   // transfers and responses
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
+  always_ff @(posedge pclk) begin
+    if (!apb_active) begin
       apb_state      <= APB_IDLE;
       apb_pready     <= 1'b0;
       apb_pslverr    <= 1'b0;
@@ -345,7 +358,8 @@ module ibf_apb_regs (
     .peer_clear (apb_core_clear),
     .hold       (core_apb_hold),
     .clear      (core_apb_clear),
-    .running    (core_link_running),
+    .running    (),
+    .passing    (core_link_running),
     .clear_now  (core_clear_now)
   );
 
@@ -380,7 +394,7 @@ module ibf_apb_regs (
   end
 
   // core registers
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_run    <= 1'b0;
       core_set    <= 3'd0;
@@ -404,7 +418,7 @@ module ibf_apb_regs (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       bunch_count     <= 32'd0;
       kick_drop_count <= 32'd0;
@@ -447,7 +461,8 @@ module ibf_apb_regs (
     .peer_clear (apb_rf_clear),
     .hold       (rf_apb_hold),
     .clear      (rf_apb_clear),
-    .running    (rf_link_running),
+    .running    (),
+    .passing    (rf_link_running),
     .clear_now  (rf_clear_now)
   );
 
@@ -487,7 +502,7 @@ module ibf_apb_regs (
   end
 
   // rf registers
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
+  always_ff @(posedge rf_clk) begin
     if (!rf_rst_n) begin
       rf_run        <= 1'b0;
       drop_count    <= 32'd0;

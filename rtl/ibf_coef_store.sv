@@ -22,6 +22,7 @@ module ibf_coef_store (
 );
 
   logic         grant;
+  logic         apb_writing;
   logic         busy_q;
   logic [1:0]   access_step_q;
   logic         done_q;
@@ -54,9 +55,13 @@ module ibf_coef_store (
 
   // Half 0 is bits 31:0, half 1 is bits 47:32 from the low data half. The
   // byte strobes become the bit mask, so a partial write needs no read.
-  assign write_data = {coef_wdata[15:0], coef_wdata};
-  assign write_mask = coef_address[0] ? {{8{coef_strobe[1]}}, {8{coef_strobe[0]}}, 32'd0}
-                                      : {16'd0, {8{coef_strobe[3]}}, {8{coef_strobe[2]}}, {8{coef_strobe[1]}}, {8{coef_strobe[0]}}};
+  // Data and mask are held at zero outside a granted write, because the APB
+  // hold registers change on pclk while the array reads.
+  assign apb_writing = grant && coef_write;
+  assign write_data  = apb_writing ? {coef_wdata[15:0], coef_wdata} : 48'd0;
+  assign write_mask  = !apb_writing  ? 48'd0
+                     : coef_address[0] ? {{8{coef_strobe[1]}}, {8{coef_strobe[0]}}, 32'd0}
+                                       : {16'd0, {8{coef_strobe[3]}}, {8{coef_strobe[2]}}, {8{coef_strobe[1]}}, {8{coef_strobe[0]}}};
 
   ibf_sram_1p_256x48 u_coef_sram0 (
     .clk          (coef_clk),
@@ -116,7 +121,7 @@ module ibf_coef_store (
   // because the request falls only after the register file has seen it.
   assign access_done = coef_write ? (access_step_q == 2'd1) : (access_step_q == 2'd2);
 
-  always_ff @(posedge coef_clk or negedge core_rst_n) begin
+  always_ff @(posedge coef_clk) begin
     if (!core_rst_n) begin
       busy_q        <= 1'b0;
       access_step_q <= 2'd0;
@@ -145,7 +150,7 @@ module ibf_coef_store (
   end
 
   // After 512 cycles of waiting the sequencer leaves one cycle free.
-  always_ff @(posedge coef_clk or negedge core_rst_n) begin
+  always_ff @(posedge coef_clk) begin
     if (!core_rst_n) begin
       wait_count_q <= 9'd0;
       hold_q       <= 1'b0;

@@ -53,7 +53,8 @@ module ibf_egress (
     .peer_clear (core_link_clear),
     .hold       (rf_link_hold),
     .clear      (rf_link_clear),
-    .running    (link_running),
+    .running    (),
+    .passing    (link_running),
     .clear_now  (link_clear_now)
   );
 
@@ -73,7 +74,7 @@ module ibf_egress (
   assign egress_read         = frame_start | reading;
   assign egress_read_address = reading ? {read_slot, read_word} : {read_count[4:0], 3'd0};
 
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
+  always_ff @(posedge rf_clk) begin
     if (!rf_rst_n) begin
       reading   <= 1'b0;
       read_word <= 3'd0;
@@ -107,7 +108,7 @@ module ibf_egress (
   end
 
   // read, capture and output stages
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
+  always_ff @(posedge rf_clk) begin
     if (!rf_rst_n) begin
       fetch_valid   <= 1'b0;
       fetch_first   <= 1'b0;
@@ -126,6 +127,7 @@ module ibf_egress (
     capture_bunch <= fetch_bunch;
   end
 
+  // The tx outputs clear at once, so that no word leaves during a reset.
   always_ff @(posedge rf_clk or negedge rf_rst_n) begin
     if (!rf_rst_n) begin
       tx_data  <= 32'd0;

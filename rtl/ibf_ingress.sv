@@ -60,7 +60,7 @@ module ibf_ingress (
   logic [12:0]       measure_high;
 
   // input registers at the pins
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
+  always_ff @(posedge rf_clk) begin
     if (!rf_rst_n) begin
       rx_valid_q <= 1'b0;
       rx_first_q <= 1'b0;
@@ -108,7 +108,7 @@ module ibf_ingress (
   assign framing_error = (word_start & frame_open) | word_stray;
 
   // frame state
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
+  always_ff @(posedge rf_clk) begin
     if (!rf_rst_n) begin
       frame_open <= 1'b0;
       frame_keep <= 1'b0;
@@ -163,7 +163,7 @@ module ibf_ingress (
   // copy the shadow baselines between frames
   assign baseline_committed = baseline_commit & (word_last | (!frame_open & !word_start));
 
-  always_ff @(posedge rf_clk or negedge rf_rst_n) begin
+  always_ff @(posedge rf_clk) begin
     if (!rf_rst_n) begin
       baseline <= '0;
     end else if (baseline_committed) begin

@@ -46,7 +46,7 @@ module ibf_lane_group (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // step valid bits
-  always_ff @(posedge mac_clk or negedge core_rst_n) begin
+  always_ff @(posedge mac_clk) begin
     if (!core_rst_n) begin
       load_valid_q    <= 1'b0;
       product_valid_q <= 1'b0;

@@ -9,6 +9,7 @@ module ibf_link (
   output logic hold,
   output logic clear,
   output logic running,
+  output logic passing,
   output logic clear_now
 );
 
@@ -70,6 +71,20 @@ module ibf_link (
     end else begin
       age     <= age + {1'b0, age != 2'd3};
       running <= !hold & !clear & age[1];
+    end
+  end
+
+  // Copy of running for the traffic behind the link. It takes the reset on
+  // the next clock edge, so that no SRAM input behind it moves between edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passing <= 1'b0;
+    end else if (!(reset_seen | clear_now | open_now | back_now)) begin
+      if (stop_now) begin
+        passing <= 1'b0;
+      end else if (!release_now) begin
+        passing <= !hold & !clear & age[1];
+      end
     end
   end
 

@@ -37,7 +37,7 @@ module ibf_mac_array (
   logic [15:0]  state_write_data_q;
 
   // step in the SRAM read cycle
-  always_ff @(posedge mac_clk or negedge core_rst_n) begin
+  always_ff @(posedge mac_clk) begin
     if (!core_rst_n) begin
       read_valid_q <= 1'b0;
     end else begin

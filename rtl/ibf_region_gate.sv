@@ -11,9 +11,10 @@ module ibf_region_gate (
   logic enable_q;
 
   // register the enable beside the gate, on the trunk net
-  // The gate stays open while the reset is asserted, so that every register
+  // The gate opens from the first edge of a reset, so that every register
   // behind it sees clock edges during reset and starts from a known state.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The enable takes the reset on an edge, never near the latch's closing.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b1;
     end else begin

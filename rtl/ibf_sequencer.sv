@@ -18,6 +18,7 @@ module ibf_sequencer (
 
   // egress frames
   input  logic       egress_space,
+  input  logic       egress_spare,
   input  logic [4:0] egress_slot,
   output logic       egress_write,
   output logic [7:0] egress_address,
@@ -151,13 +152,16 @@ module ibf_sequencer (
 
   // else phase 2 of the oldest bunch that has finished phase 1
   assign phase2_bank  = (&context_ready) ? older_q : context_ready[1];
-  assign egress_ok    = context_discard_q[phase2_bank] || !link_running || (egress_space && !egress_hold);
+  // A phase 2 that follows another at the phase end issues before the first
+  // one's kick frame is committed, so it needs a second free slot.
+  assign egress_ok    = context_discard_q[phase2_bank] || !link_running ||
+                        (egress_space && !egress_hold && (egress_spare || !phase2_ending));
   assign start_phase2 = boundary && !stall && !start_phase1 && (|context_ready) && egress_ok;
 
   assign next_step = step_q + 4'd1;
 
   // step issue
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       active_q  <= 1'b0;
       phase2_q  <= 1'b0;
@@ -179,18 +183,22 @@ module ibf_sequencer (
 
   // Read addresses. Phase 1 reads buffer word i and state word i in steps i
   // and 8 + i, and coefficient word {set, phase, step} in every step.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      ingress_read_q       <= 1'b0;
-      ingress_address_q    <= 8'd0;
-      state_read_q         <= 1'b0;
-      state_read_address_q <= 8'd0;
-      coef_read_q          <= 1'b0;
-      coef_read_address_q  <= 8'd0;
+      ingress_read_q <= 1'b0;
+      state_read_q   <= 1'b0;
+      coef_read_q    <= 1'b0;
     end else if (boundary) begin
       ingress_read_q <= start_phase1;
       state_read_q   <= start_phase1;
       coef_read_q    <= start_phase1 || start_phase2;
+    end
+  end
+
+  // The SRAM addresses have no reset, so that a reset never moves them
+  // while a select is high.
+  always_ff @(posedge core_clk) begin
+    if (boundary) begin
       if (start_phase1) begin
         ingress_address_q    <= {frame_slot, 3'd0};
         state_read_address_q <= {frame_bunch, 3'd0};
@@ -207,7 +215,7 @@ module ibf_sequencer (
 
   // Frame handshake. The buffer stays in use from the take until the edge
   // after the release, so the link never clears it under a reading phase 1.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       frame_take_q    <= 1'b0;
       frame_release_q <= 1'b0;
@@ -221,7 +229,7 @@ module ibf_sequencer (
 
   // bunch contexts, one for each broadcast bank
   for (genvar index = 0; index < 2; index++) begin : g_context
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         context_valid_q[index]       <= 1'b0;
         context_phase1_done_q[index] <= 1'b0;
@@ -253,7 +261,7 @@ module ibf_sequencer (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       older_q <= 1'b0;
     end else if (start_phase1) begin
@@ -262,7 +270,7 @@ module ibf_sequencer (
   end
 
   // set switch acknowledge
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       set_settled_q <= 1'b1;
     end else begin
@@ -286,7 +294,7 @@ module ibf_sequencer (
   assign discard_now = drain_discard_q || !link_running;
   assign drain_last  = drain_busy_q && (drain_count_q == 4'd12);
 
-  always_ff @(posedge seq_clk or negedge core_rst_n) begin
+  always_ff @(posedge seq_clk) begin
     if (!core_rst_n) begin
       drain_busy_q    <= 1'b0;
       drain_count_q   <= 4'd0;
@@ -314,7 +322,7 @@ module ibf_sequencer (
   end
 
   // word select for the array's data registers
-  always_ff @(posedge seq_clk or negedge core_rst_n) begin
+  always_ff @(posedge seq_clk) begin
     if (!core_rst_n) begin
       drain_load_q   <= 1'b0;
       drain_select_q <= 3'd0;
@@ -325,24 +333,25 @@ module ibf_sequencer (
   end
 
   // buffer and state writes, with the egress slot latched at word 0
-  always_ff @(posedge seq_clk or negedge core_rst_n) begin
+  always_ff @(posedge seq_clk) begin
     if (!core_rst_n) begin
-      egress_write_q        <= 1'b0;
-      egress_address_q      <= 8'd0;
-      state_write_q         <= 1'b0;
-      state_write_address_q <= 8'd0;
+      egress_write_q <= 1'b0;
+      state_write_q  <= 1'b0;
     end else begin
       egress_write_q <= drain_load_q && !discard_now;
       state_write_q  <= drain_load_q;
-      if (drain_load_q) begin
-        egress_address_q      <= {(drain_select_q == 3'd0) ? egress_slot : egress_address_q[7:3], drain_select_q};
-        state_write_address_q <= {drain_bunch_q, drain_select_q};
-      end
+    end
+  end
+
+  always_ff @(posedge seq_clk) begin
+    if (drain_load_q) begin
+      egress_address_q      <= {(drain_select_q == 3'd0) ? egress_slot : egress_address_q[7:3], drain_select_q};
+      state_write_address_q <= {drain_bunch_q, drain_select_q};
     end
   end
 
   // frame commit or drop, and the bunch count
-  always_ff @(posedge seq_clk or negedge core_rst_n) begin
+  always_ff @(posedge seq_clk) begin
     if (!core_rst_n) begin
       egress_commit_q <= 1'b0;
       commit_guard_q  <= 1'b0;

@@ -43,7 +43,7 @@ module ibf_state_store (
   );
 
   // a bunch becomes valid with its first state write
-  always_ff @(posedge seq_clk or negedge core_rst_n) begin
+  always_ff @(posedge seq_clk) begin
     if (!core_rst_n) begin
       valid_q <= 32'd0;
     end else if (state_write) begin
@@ -52,7 +52,7 @@ module ibf_state_store (
   end
 
   // look the bunch up with the read and keep it beside the captured word
-  always_ff @(posedge seq_clk or negedge core_rst_n) begin
+  always_ff @(posedge seq_clk) begin
     if (!core_rst_n) begin
       lookup_valid_q <= 1'b0;
       word_valid_q   <= 1'b0;

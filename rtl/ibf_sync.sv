@@ -14,11 +14,15 @@ module ibf_sync #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= '0;
-      q      <= '0;
     end else begin
       stage1 <= d;
-      q      <= stage1;
     end
+  end
+
+  // The output stage has no reset, so that it changes only at clock edges.
+  // It takes the cleared first stage on the first edge of a reset.
+  always_ff @(posedge clk) begin
+    q <= stage1;
   end
 
 endmodule

@@ -26,6 +26,7 @@ module ibf_xbuf (
 
   // egress frames from the sequencer
   output logic             egress_space,
+  output logic             egress_spare,
   output logic [4:0]       egress_slot,
   input  logic             egress_write,
   input  logic [7:0]       egress_address,
@@ -69,6 +70,7 @@ module ibf_xbuf (
   logic             egress_free;
   logic [5:0]       egress_after;
   logic             egress_full;
+  logic             egress_last;
   logic             commit_now;
   logic [31:0]      ingress_read_data;
   logic [31:0]      unused_ingress_a_data;
@@ -85,7 +87,8 @@ module ibf_xbuf (
     .peer_clear (rf_link_clear),
     .hold       (core_link_hold),
     .clear      (core_link_clear),
-    .running    (link_running),
+    .running    (),
+    .passing    (link_running),
     .clear_now  (clear_now)
   );
 
@@ -135,7 +138,7 @@ module ibf_xbuf (
   end
 
   // oldest frame not yet taken
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       frame_waiting <= 1'b0;
     end else begin
@@ -177,11 +180,17 @@ module ibf_xbuf (
   assign egress_after = commit_now ? egress_next_gray : egress_write_gray;
   assign egress_full  = egress_after == {~read_gray_seen[5:4], read_gray_seen[3:0]};
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // A second free slot is shown only after a cycle without a commit, so that
+  // the flag never counts the slot that this cycle's commit takes.
+  assign egress_last = egress_next_gray == {~read_gray_seen[5:4], read_gray_seen[3:0]};
+
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      egress_free <= 1'b0;
+      egress_free  <= 1'b0;
+      egress_spare <= 1'b0;
     end else begin
-      egress_free <= !egress_full;
+      egress_free  <= !egress_full;
+      egress_spare <= !egress_full && !egress_last && !commit_now;
     end
   end
 
