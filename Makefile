@@ -514,7 +514,7 @@ scan-shift-final: final
 signoff-1x: views
 	@failed=""; \
 	for target in scan-shift-final check-views check-views-bad lef-trial lef-trial-bad views-liberty views-liberty-bad \
-	        signoff-run signoff-own signoff-own-bad bench-f1 bench-f1-bad formal-commit; do \
+	        signoff-run signoff-own signoff-own-bad bench-f1 bench-f1-bad bench-sram bench-sram-bad formal-commit; do \
 	    echo "signoff-1x: $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

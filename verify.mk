@@ -67,6 +67,34 @@ bench-f1-bad: bench-f1-src
 	    { echo "bench-f1-bad: FAILED for another reason"; exit 1; }
 	@echo "bench-f1-bad: rejected as expected, a kick frame is lost uncounted"
 
+# The kit SRAM pin check: every run of the bench with tb/ibf_sram_check.sv
+# bound to the macros. A select, and while it is high any other input, may
+# change only in the time step of a rising edge of its clock or of that
+# clock's root. The check reaches inside the design, so it is not part of
+# the bench that sign-off runs.
+BENCH_SRAM_BAD := build/bench_sram_bad
+
+.PHONY: bench-sram bench-sram-bad
+
+bench-sram:
+	python3 tb/sram_check.py --jobs 4
+
+# The egress and state write selects back on an asynchronous reset must fail
+# the check in the resets run, on the egress buffer's port A
+bench-sram-bad:
+	@rm -rf $(BENCH_SRAM_BAD)
+	@mkdir -p $(BENCH_SRAM_BAD)/tests
+	@cp -r rtl tb design.json $(BENCH_SRAM_BAD)/
+	@cp -r tests/cases $(BENCH_SRAM_BAD)/tests/
+	patch -s -p1 -d $(BENCH_SRAM_BAD) < tests/cases/egress_select_async.patch
+	@echo "bench-sram-bad: egress and state write selects with an asynchronous reset, log in $(BENCH_SRAM_BAD)/check.log"
+	@if (cd $(BENCH_SRAM_BAD) && python3 tb/sram_check.py --jobs 4 +test=resets) > $(BENCH_SRAM_BAD)/check.log 2>&1; then \
+	    tail -n 5 $(BENCH_SRAM_BAD)/check.log; echo "bench-sram-bad: FAILED, the check passed"; exit 1; fi
+	@grep -m 3 "SRAM VIOLATION" $(BENCH_SRAM_BAD)/check.log || true
+	@grep -q "SRAM VIOLATION .*u_egress_buf.u_macro port A pin A_MEN" $(BENCH_SRAM_BAD)/check.log || \
+	    { tail -n 5 $(BENCH_SRAM_BAD)/check.log; echo "bench-sram-bad: FAILED for another reason"; exit 1; }
+	@echo "bench-sram-bad: rejected as expected"
+
 # Kick commits through the crossing buffer, and the reach task that must
 # fail. commit takes about 8 minutes.
 .PHONY: formal-commit
@@ -91,7 +119,7 @@ signoff-early: place
 	signoff run signoff/ibf.toml --early build/flow/placed.odb -j 8 --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-ci: model-test vectors-check formal formal-kick formal-kick-bad g150-formal-bounds g150-formal-bounds-bad signoff-function ci-flow signoff-early
+ci: model-test vectors-check formal formal-kick formal-kick-bad g150-formal-bounds g150-formal-bounds-bad signoff-function bench-sram ci-flow signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Prove the crossing link: safety, the broken variant that must fail, and reachability

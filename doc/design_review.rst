@@ -185,9 +185,10 @@ Second review
 Findings after RTL freeze
 -------------------------
 
-These were found by proofs and probes on the frozen design. The RTL was
-left as it is. F-1 broke a stated rule of the interface and is fixed by
-ECO 1 on the released layout, which is release 1.1.
+These were found by proofs and probes on the frozen design. F-1 broke a
+stated rule of the interface and was fixed by ECO 1 on the released layout
+(release 1.1). F-5 needed a change of the reset structure, so the RTL now
+carries both fixes and is laid out anew (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +242,29 @@ ECO 1 on the released layout, which is release 1.1.
      - every such endpoint has at least 0.17 ns of sign-off slack, and the
        flow's repairs keep 20 ps of setup and 50 ps of hold margin
      - ``runs/r09_clean_rebuild.rst``
+   * - F-5
+     - Registers with an asynchronous reset drove the SRAM inputs, directly
+       or through the coefficient grant and address logic, and the macros
+       keep their clocks in reset. A reset falling between edges moved
+       select, enables and address inside the macros' setup and hold
+       window (0.3 to 0.85 ns each at the slow corner). The egress buffer
+       could write a kick word into the frame on tx, and a coefficient
+       write could land at a mixture of two addresses in any set.
+     - serious
+     - closed in the RTL at commit 761d952 and layout run r19. Registers
+       take the reset on a clock edge, but for the link flags, the first
+       synchronizer stages and the tx outputs; SRAM address, data and
+       mask registers have no reset; synchronizer outputs and the links'
+       traffic flag change only at edges; the coefficient write data and
+       mask are held at zero outside a granted write; the APB side applies
+       its reset through a register, so its hold, shadow and toggle
+       registers load only on edge decisions. A register at an SRAM pin
+       can still sample the falling local reset within its own aperture of
+       a few tens of picoseconds; it then resolves to its old value or to
+       the reset value, and the other pins hold values from before the
+       reset, so the access is the planned one or none.
+     - ``make bench-sram`` (every SRAM input changes only in the time
+       step of a clock edge, all twelve runs) and ``make bench-sram-bad``
 
 Review of the 150 MHz grade
 ---------------------------

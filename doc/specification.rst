@@ -565,6 +565,17 @@ toggles and bunch side registers of the crossings are cleared by the link
 exchange that the reset starts, not by the reset itself. SRAM contents are
 not cleared.
 
+Only the link flags, the first stage of each synchronizer and the tx
+outputs are cleared at once. Every other register takes the reset on a
+clock edge: in the core and rf domains on the first edge of the reset, and
+in the pclk domain on the second, because the APB side applies its reset
+through a register so that the hold, shadow and toggle registers load only
+on decisions made at a clock edge. The registers that drive SRAM address,
+data and mask pins have no reset. So every SRAM input changes only at a
+rising edge of its clock, also when a reset falls between edges, and at the
+edge after a reset falls an SRAM performs either the access that was
+planned before it or none.
+
 Crossing links
 ~~~~~~~~~~~~~~
 
@@ -646,8 +657,8 @@ Minimum reset length
 A reset must be held low for at least four cycles of its own clock at the
 slowest rate of that clock (``core_rst_n`` 28.6 ns, ``rf_rst_n`` 114.3 ns,
 ``presetn`` 80 ns) with all three clocks running. This covers the
-asynchronous assertion of every flop of the domain and the two-stage reset
-synchronizer, and the link exchange then runs on its own after release. The
+clock edges on which the domain's registers take the reset and the
+two-stage reset synchronizer, and the link exchange then runs on its own after release. The
 links are running again within 20 cycles of the slower clock of each pair
 after the later of the pair's two resets is released.
 

@@ -122,9 +122,14 @@ g150-signoff-own: g150-final
 # The grade's sign-off, each part run even when another fails
 # A part that fails and has a row of its own name in signoff/pending is
 # reported as open, and the rest must pass.
-G150_SIGNOFF_TARGETS := g150-period-bad check-period-bad g150-formal-bounds g150-formal-bounds-bad g150-bench g150-bench-bad \
+G150_SIGNOFF_TARGETS := g150-period-bad check-period-bad g150-formal-bounds g150-formal-bounds-bad g150-bench g150-bench-bad g150-bench-sram \
     g150-footprint g150-footprint-bad g150-scan-shift g150-check-views g150-views-liberty g150-lef-trial \
     g150-gate-slack g150-signoff-run g150-signoff-own
+# The kit SRAM pin check at the grade's period, on the grade's bench
+.PHONY: g150-bench-sram
+g150-bench-sram: g150-src
+	cd $(G150_WORK) && python3 tb/sram_check.py --jobs 4 --period-ns $(G150_PERIOD)
+
 signoff-g150: g150-views
 	@failed=""; open=""; \
 	for target in $(G150_SIGNOFF_TARGETS); do \

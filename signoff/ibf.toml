@@ -1,4 +1,4 @@
-# Sign-off of the frozen design, release 1.0.1
+# Sign-off of release 1.3 at 140 MHz
 include = ["signoff/ibf.limits.toml", "signoff/ibf_block.toml", "signoff/ibf_faults.toml"]
 design = "design.json"
 

@@ -1,4 +1,4 @@
-# Sign-off of the 150 MHz grade, release 1.2
+# Sign-off of the 150 MHz grade of release 1.3
 include = ["signoff/ibf.limits.toml", "signoff/ibf_block.toml"]
 name = "ibf-g150"
 # RTL and bench of the grade's copy, written by make g150-src
