@@ -11,6 +11,13 @@ sdc = ["constraints/ibf_func.sdc"]
 name = "shift"
 sdc = ["constraints/ibf_shift.sdc"]
 
+# Reset edges and the egress backlog at an rf_clk stop, written for the
+# mutants that the bench of design.json leaves
+[[extra_bench]]
+top = "ibf_reset_edges_tb"
+files = ["tests/ibf_reset_edges_tb.sv"]
+plusargs = ["+test=apb_in_reset", "+test=core_reset_kicks", "+test=core_reset_kicks +seed=2", "+test=rf_stop_full"]
+
 [vars]
 layout = "build/flow"
 
