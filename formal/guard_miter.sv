@@ -84,13 +84,23 @@ module guard_miter #(
   logic seq_clk_real;
   logic seq_clk_mutant;
   logic started;
+  logic core_clk_before;
+  logic seq_real_before;
+  logic seq_mutant_before;
+  logic core_rst_n_before;
+  logic [1:0] core_edges;
+  logic [1:0] seq_real_edges;
+  logic [1:0] seq_mutant_edges;
 
   initial started = 1'b0;
+  initial core_edges = 2'd0;
+  initial seq_real_edges = 2'd0;
+  initial seq_mutant_edges = 2'd0;
 
   // Each copy has its own regional gate, because the guard is also a term of
-  // the gate enable. The enable register is held open in reset and the latch
-  // is transparent while core_clk is low, as in ibf_region_gate.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // the gate enable. The enable register opens on the first edge of a reset
+  // and the latch is transparent while core_clk is low, as in ibf_region_gate.
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       enable_real   <= 1'b1;
       enable_mutant <= 1'b1;
@@ -238,6 +248,32 @@ module guard_miter #(
     if (!started) begin
       assume (!core_rst_n);
     end
+
+    // The registers take the reset on a clock edge, so hold each reset until
+    // core_clk and both copies of seq_clk have risen twice in it.
+    core_clk_before   <= core_clk;
+    seq_real_before   <= seq_clk_real;
+    seq_mutant_before <= seq_clk_mutant;
+    if (core_rst_n) begin
+      core_edges       <= 2'd0;
+      seq_real_edges   <= 2'd0;
+      seq_mutant_edges <= 2'd0;
+    end else begin
+      if (core_clk && !core_clk_before && (core_edges != 2'd2)) begin
+        core_edges <= core_edges + 2'd1;
+      end
+      if (seq_clk_real && !seq_real_before && (seq_real_edges != 2'd2)) begin
+        seq_real_edges <= seq_real_edges + 2'd1;
+      end
+      if (seq_clk_mutant && !seq_mutant_before && (seq_mutant_edges != 2'd2)) begin
+        seq_mutant_edges <= seq_mutant_edges + 2'd1;
+      end
+    end
+    if (started && !core_rst_n_before &&
+        ((core_edges != 2'd2) || (seq_real_edges != 2'd2) || (seq_mutant_edges != 2'd2))) begin
+      assume (!core_rst_n);
+    end
+    core_rst_n_before <= core_rst_n;
 
     if (!started) begin
       diverged <= 1'b0;

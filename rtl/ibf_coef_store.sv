@@ -55,9 +55,9 @@ module ibf_coef_store (
 
   // Half 0 is bits 31:0, half 1 is bits 47:32 from the low data half. The
   // byte strobes become the bit mask, so a partial write needs no read.
-  // Data and mask are held at zero outside a granted write, because the APB
-  // hold registers change on pclk while the array reads.
-  assign apb_writing = grant && coef_write;
+  // Data and mask are held at zero unless a write request is pending,
+  // because the APB hold registers change on pclk while the array reads.
+  assign apb_writing = coef_request && coef_write;
   assign write_data  = apb_writing ? {coef_wdata[15:0], coef_wdata} : 48'd0;
   assign write_mask  = !apb_writing  ? 48'd0
                      : coef_address[0] ? {{8{coef_strobe[1]}}, {8{coef_strobe[0]}}, 32'd0}
