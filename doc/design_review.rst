@@ -188,7 +188,7 @@ Findings after RTL freeze
 These were found by proofs and probes on the frozen design. F-1 broke a
 stated rule of the interface and was fixed by ECO 1 on the released layout
 (release 1.1). F-5 needed a change of the reset structure, so the RTL now
-carries both fixes and is laid out anew (release 1.3).
+carries both fixes and is laid out anew as release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,8 @@ carries both fixes and is laid out anew (release 1.3).
        could write a kick word into the frame on tx, and a coefficient
        write could land at a mixture of two addresses in any set.
      - serious
-     - closed in the RTL at commit 761d952 and layout run r19. Registers
+     - fixed in the RTL (commits 761d952 and 543465f); the layouts of
+       release 1.3 are not yet signed off (run r19). Registers
        take the reset on a clock edge, but for the link flags, the first
        synchronizer stages and the tx outputs; SRAM address, data and
        mask registers have no reset; synchronizer outputs and the links'

@@ -158,3 +158,14 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 802,511
+   * - `r19 <r19_release_1_3.rst>`_
+     - release 1.3 (F-5 fixed, ECO 1 folded into the RTL): the 140 MHz
+       layout to the GDS and sign-off, which fails ``electrical`` (one
+       net), ``rebuilt`` and ``record``; own clock and gating checks fail;
+       the grade reached the GDS, without sign-off
+     - +0.216
+     - 0
+     - +0.040
+     - 0
+     - not finished, LVS clean
+     - not measured

@@ -9,154 +9,96 @@ APB4. It is implemented flat on IHP SG13G2 with seven kit SRAMs, four
 regional clock gates on a planned `core_clk` trunk, and its own Yosys and
 OpenROAD flow.
 
-![Routed layout](runs/routed.png)
+![Routed layout, release 1.0](runs/routed.png)
 
-## Release 1.2.1, the corrected bench (lock open)
+## Release 1.3, SRAM inputs through a reset
 
-Release 1.2.1 keeps the RTL, the ECO patches, the flows and the three
-layouts of release 1.2, and corrects the bench (commit 2a4a708, run r18,
-`runs/r18_release_1_2_1.rst`). The bench checked the second of two
-committed frames of one bunch that leave after a core reset against the
-state from before the first frame, and so failed the block's correct kicks
-(G-6 in `doc/design_review.rst`). A frame from before a core reset that the
-bench resolves after it now leaves its next states to the next such frame
-of its bunch. The directed case `reset_pair` sweeps a minimum core reset
-across two such frames at `rf_clk` 42 and 35 MHz; it runs alone and at the
-end of both `reset_min` runs, since sign-off allows the bench at most
-twelve runs. The old model fails it at 7.14 and 6.66 ns with both
-synchronizer models; the new one passes it, and passes `reset_min` over
-seeds 1 to 40 at both periods, both synchronizer models and both rates but
-for two seeds at 35 MHz that meet a race of the bench's rf-reset monitor
-(G-7, a listed miss). A planted fault that flips a kick bit in every frame
-leaving after a core reset is a `[[fault]]` of `ibf` and `ibf-g150`.
+Release 1.3 changes the RTL so that a reset falling between clock edges
+never moves an input of the seven kit SRAMs (finding F-5 in
+`doc/design_review.rst`), folds ECO 1 (finding F-1) into the RTL, and lays
+the design out anew: `make final` at 140 MHz (`signoff/ibf.toml`) and
+`make g150-final` at 150 MHz (`signoff/ibf_g150.toml`), both from `rtl/`.
+Registers now take their reset on a clock edge; only the reset
+synchronizers, the crossing link flags, the first stage of each
+synchronizer and the tx outputs clear at once. The SRAM address, data and
+mask registers have no reset, the links give the traffic logic a copy of
+their running flag that changes only at edges, the coefficient write data
+and mask are zero unless a write request is pending, and the APB side
+applies `presetn` through a register so that its hold, shadow and toggle
+registers load only on decisions made at an edge. `doc/specification.rst`
+(Resets) states the rule, and `runs/r19_release_1_3.rst` is the record.
 
-One `make signoff` on a new clone of commit 2a4a708 with an empty build
-folder (run r18, 214 minutes) rebuilt the three layouts byte for byte: the
-final database, DEF and netlist of releases 1.0.1, 1.1 and 1.2 equal
-r17's. Every part passed but sign-off's `lock` check, which fails in each
-of the three sign-off runs on `tb/ibf_tb.sv` alone, because the bench's
-locked copy is renewed from `tb/` only after this change has landed and
-has been read. Sign-off accepts no pending row for `lock`, so the three
-runs ended SIGNOFF FAIL with 31 checks passed each (`ibf`, `ibf-eco1`,
-`ibf-g150`), and `make signoff` ended `signoff: FAIL`. Bench, coverage
-(99.65% of lines, 99.28% of branches) and mutants (28 of 30, 19 of 20)
-equal r17's in all three, and `faults` now applies to the grade. Until
-the locked copy is renewed, no release is signed off on the corrected
-bench; releases 1.0.1, 1.1 and 1.2 keep their SIGNOFF PASS of r17 on the
-bench before the correction, on the same layouts.
+`make bench-sram` builds the bench with `tb/ibf_sram_check.sv`, which
+fails any SRAM select, or any other SRAM input while the select is high,
+that changes outside the time step of a rising edge of the macro's clock
+or of its root clock. On the RTL before the change 6 of the 12 runs fail
+at both periods; on release 1.3 all 12 pass with no violation, and a bad
+input that puts the egress write select back on an asynchronous reset
+fails (`make bench-sram-bad`). Sign-off rejects a listed bench that binds
+inside the design, so this check is an own target of `make ci` and
+`make signoff`, not a run of `design.json`.
 
-## Release 1.2, the 150 MHz grade (signed off in r17 on the bench before G-6's correction)
+ECO 1 is part of the RTL now. Its scripts (`eco/`), `signoff/ibf_eco1.toml`
+and the views in `views/eco1/` stay in the tree, outside this build and
+CI, and run at commit 89a3e91, which also builds releases 1.0.1, 1.1 and
+1.2. `views/eco1/ibf.lef` stays the grade's footprint reference. The F-1
+trial of `eco/f1_bench.patch` runs on a copy of the bench (`make bench-f1`,
+and `make bench-f1-bad`, which removes the second-slot rule and must fail).
 
-Release 1.2 runs release 1.1's function with `core_clk` at 6.66 ns on the
-same outline and pins, with `rf_clk`, `pclk`, the port budgets and the
-shift mode unchanged. `make g150-src` builds it in a copy
-(`build/g150/work`) from the frozen sources with release 1.1's patches, the
-grade's constraints (`constraints/g150/ibf_func.sdc`) and a design file at
-6.66 ns. The copy's flow is the project's flow with `g150/flow.patch` and
-`g150/make.patch`, so the 1.x build is untouched: no 1.x script or rule
-has changed since commit 78ca83b, whose clean `make signoff` rebuilt
-releases 1.0.1 and 1.1 byte for byte (run r16). Every stage and own check
-of the grade prints the period that it read and stops unless it equals
-the design file's. `signoff/ibf_g150.toml` signs the grade off with its
-own modes and goals (`period_ns` at most 6.66, `bench_latency_ns` at most
-539.5), and `make signoff-g150` runs it with the views, view checks, scan
-shift, gating slack and own checks. Runs r16 (`runs/r16_grade_150.rst`:
-baseline, attempts, layouts c3 and c4) and r17
-(`runs/r17_release_1_2.rst`: layout c5) are its records.
+### Status of release 1.3 (run r19)
 
-Layout c5 is layout c4 with a slew and capacitance repair at a 5% margin
-in the grade's clock ECO stage. One `make signoff` on a new clone of
-commit f4a73fb with an empty build folder (run r17, 197 minutes) gave
-SIGNOFF PASS on all three configurations: `ibf` (release 1.0.1),
-`ibf-eco1` (release 1.1) and `ibf-g150` (release 1.2, 31 checks, with
-DRC over 862 rules of the kit's deck and LVS). Every own check, view check and
-bad input of the grade passed, but for one listed miss: `make g150-bench`
-failed `reset_min` with random synchronizers on the bench's own model
-(G-6), so `make signoff` ended `signoff: OPEN`. Release 1.2 was **signed
-off** on layout c5 in r17, on the bench before G-6's correction. Its
-release run (`signoff run signoff/ibf_g150.toml --release`) on the same
-build also gave SIGNOFF PASS, with the project's `g150-bench` row still in
-`signoff/pending`; release 1.2.1 removes that row.
-The views in `views/g150/` are those of layout c5.
+Release 1.3 is **not signed off**. Run r19 laid out the 140 MHz design
+from commit 543465f in a new clone with an empty build folder (`make
+final`, 8 threads) and ran `signoff run signoff/ibf.toml` and `make
+signoff-own` on it. The layout reached the GDS with the flow's own timing
+at +0.078 ns setup and +0.018 ns hold, but three checks fail:
 
-| figure | release 1.1 (r17) | release 1.2, c4 (r16) | release 1.2, c5 (r17) | target |
+- sign-off `electrical`: one net, from an `sg13g2_nand4_1` to the D pin of
+  the MAC region's gate enable register 740 um away, has 2.806 ns of slew
+  at the slow corner against 2.507 ns. The last antenna repair put a diode
+  on it after the flow's last slew repair.
+- `make check-clock`: 2.751 ns of insertion at the slow corner against
+  2.7 ns. The latest sinks are the sequencer's SRAM address registers
+  (`ingress_address`, `state_read_address`) behind the fine clock gate
+  `_76342_` on the trunk.
+- `make check-gating`: 3,574 of 4,278 flops (83.5%) are behind a clock
+  gate against 90%. Of the registers with a synchronous reset that takes
+  priority over their enable (Yosys `$sdffe`), 407 of 458 are not gated:
+  synthesis's `clockgate` gates an enable only, and such a reset must clock
+  the register whatever the enable.
+
+Every other sign-off check that finished passed, among them `slack`
+(both modes, both corners), `equiv`, `rtl`, `crossings`, `gatesim`,
+`mutants`, `power`, `ir` and `lvs`. `rebuilt` could not run, because the
+views were built beside the run, and the committed views and
+`runs/signoff.csv` are in any case those of releases 1.0.1 to 1.2.
+Sign-off's worst slack is +0.216 ns setup (slow corner) and +0.040 ns hold
+(fast corner) in `func`. The run was stopped before `drc` (with the deck's
+extra rules), `faults`, `goals`, `levels` and `record` had finished. The views of the r19 layout are not committed. The 150 MHz
+grade's layout reached the GDS with the flow's timing at +0.323 ns setup
+and +0.052 ns hold; its clock check passes (2.631 ns of insertion, 0.533 ns
+of skew at the slow corner) and its gating check fails at the same 83.5%.
+It has no sign-off run. `runs/r19_release_1_3.rst` holds the figures.
+
+![Release 1.3 at 140 MHz, run r19](runs/r19_routed.png)
+
+## Earlier releases
+
+Releases 1.0 to 1.2.1 are built at commit 89a3e91, where `make signoff`
+rebuilds the frozen design (1.0.1), ECO 1 on its layout (1.1) and the
+150 MHz grade (1.2). Their records are in `runs/`.
+
+| release | commit | content | record | sign-off |
 |---|---|---|---|---|
-| core_clk period | 7.14 ns | 6.66 ns | 6.66 ns | 6.66 ns |
-| setup, slow corner | +0.369 ns | +0.212 ns | +0.206 ns | 0 |
-| hold (fast corner) | +0.070 ns | +0.024 ns | +0.037 ns | 0 |
-| electrical (slew, capacitance) | pass | **1 pin over** | pass | pass |
-| insertion, slow / fast | 2.607 / 1.243 ns | 2.631 / 1.221 ns | 2.646 / 1.217 ns | 2.7 ns |
-| core_clk / rf_clk skew, slow corner | 0.529 / 0.414 ns | 0.423 / 0.415 ns | 0.523 / 0.415 ns | 0.6 / 0.5 ns |
-| worst gating setup slack, slow (regional enable) | 2.719 ns (r16) | 0.976 ns | 0.982 ns | 0 |
-| flops behind a clock gate | 91.4% | 91.4% | 91.4% | 90% |
-| idle power against full load | 6.4% | 6.6% | 6.6% | 15% |
-| power at the workload | 75.49 mW | 77.59 mW | 77.62 mW | |
-| static drop, VDD / VSS | 0.127% / 0.116% | 0.115% / 0.136% | 0.117% / 0.137% | 2% |
-| latency, paced (bench) | 476.0 ns | 452.2 ns | 452.2 ns | 539.5 ns (grade) |
-| cycles a bunch | 31.966 | 31.979 | 31.979 | 32 (goal 32.5) |
-| cell area without SRAMs | 789,235 um2 | 802,060 um2 | 802,511 um2 | |
-| DRC, LVS | clean, clean | clean, clean | clean, clean | clean |
-| footprint against release 1.1's LEF | | equal, 186 pins | equal, 186 pins | equal |
-| sign-off | PASS | FAIL (electrical) | **PASS** | PASS |
+| 1.0 | 55c782f | the frozen RTL laid out at 140 MHz | `runs/r10_release.rst` | PASS (r10) |
+| 1.0.1 | 6d554a7 | hand-off views corrected, layout unchanged | `runs/r11_release_1_0_1.rst` | PASS (r11) |
+| 1.1 | 8c52a58 | ECO 1 on the 1.0.1 layout, fixing F-1 | `runs/r15_release_1_1.rst` | PASS (r15) |
+| 1.2 | f4a73fb | the 150 MHz grade of release 1.1, layout c5 | `runs/r17_release_1_2.rst` | PASS (r17), on the bench before G-6's correction |
+| 1.2.1 | 2a4a708 | the bench corrected (G-6), layouts of 1.2 | `runs/r18_release_1_2_1.rst` | FAIL on `lock` alone, before the lock was renewed (r18) |
 
-The worst path of c5 is the read of a coefficient SRAM into its capture
-register: the SRAM's clock-to-output takes 5.67 ns of the 6.66 ns period
-at the slow corner (r17).
+All of them carry finding F-5, which release 1.3 fixes.
 
-![Release 1.2, layout c5](runs/g150_c5.png)
-
-## Release 1.1
-
-Release 1.1 is commit 8c52a58: the layout of release 1.0.1 with ECO 1,
-which fixes finding F-1 (a kick frame lost without a count when `rf_clk`
-stops with the egress buffer one slot from full). The frozen RTL, bench and
-flow scripts are unchanged, so `make` still rebuilds release 1.0.1. The fix is a
-patch on a copy (`eco/f1_rtl.patch`), and `eco/f1_eco.tcl` adds it to the
-released routed database by script: 13 cells placed in free sites beside
-their nets, 2 start pins rewired, 0 cells moved or removed, 34 nets ripped
-up and rerouted. Pins, pin order, outline, placement and clock tree are kept,
-as sign-off's `frozen` check shows, with the new flop as the one listed
-clock sink. `signoff/ibf_eco1.toml` signs it off against the synthesis of the
-patched RTL, with the patched bench, a `[frozen]` table on the 1.0.1
-database and goals on the change's size and slack. From a new clone with an
-empty build folder, one `make signoff` at 8 threads gave SIGNOFF PASS for
-both the frozen design and the ECO, and `signoff run signoff/ibf_eco1.toml
---release` passed after it (run r15, `runs/r15_release_1_1.rst`). Release
-1.1 is **signed off**. Its views are in `views/eco1/`; its LEF and SDC
-equal those of 1.0.1.
-
-![ECO 1 cells](runs/eco1.png)
-
-## Release 1.0.1
-
-Release 1.0.1 is commit 6d554a7. It changes only the hand-off views and
-their checks: the LEF leaves every pin and its access corridor free of
-obstruction, the Liberty files are shifted to the layout's own timing with a
-max and a min file per corner, and the SDC is plain, one file per mode and
-corner. From a new clone with an empty build folder, one `make signoff` at
-8 threads passed with SIGNOFF PASS, and `signoff run signoff/ibf.toml
---release` passed after it with `signoff/pending` empty (run r11,
-`runs/r11_release_1_0_1.rst`). The final database, DEF and netlist are
-byte-identical to those of release 1.0, and the GDS differs only in its date
-records, so every figure below stands for both releases. Release 1.0.1 is
-**signed off**. The views of 1.0.1 are the ones in `views/`, and release
-1.0's views are those of commit 55c782f. Both releases carry finding F-1,
-which sign-off does not see; release 1.1 fixes it.
-
-## Release 1.0
-
-Release 1.0 is commit 55c782f. From a new clone of that commit with an
-empty build folder, one `make signoff` at the flow's pinned 8 threads
-rebuilt the layout, the views and every check in one piece (run r10,
-`runs/r10_release.rst`): `signoff run` gave SIGNOFF PASS in both modes, and
-the scan shift, the read-back of the views and every own check passed.
-`signoff run signoff/ibf.toml --release` then passed on the same build,
-with `signoff/pending` empty. The design is **signed off**.
-
-The RTL is frozen at commit 7fcd752. The outline is fixed in the flow and in
-the specification: die 1948.32 x 1228.50 um, core 1928.16 x 1205.82 um.
-
-## Targets and results
+## Targets and results of releases 1.0.1 and 1.1 (commit 89a3e91)
 
 Every figure is from run r10 on commit 55c782f, which run r11 on commit
 6d554a7 and the frozen half of run r15 on commit 8c52a58 repeated byte for
@@ -219,90 +161,67 @@ value.
 ## What is closed and what is open
 
 Closed:
-- specification, interface, integration guide and review table (`doc/`)
+- specification, interface, integration guide and review table (`doc/`),
+  with the interface's wait-state bounds, run-bit timing, commit timing and
+  outcome rows derived from the RTL
 - bit-exact reference model with its tests (`model/`, `tests/test_model.py`)
-- the whole RTL (`rtl/`), frozen, with its testbench of twelve runs (`tb/`)
-- the crossing-link proof, the kick-drop proof, the core-rf settling bound
-  at full transfer lengths (`make formal-long-full`, 19 minutes), and the
-  proofs of what the three surviving mutants change (`make
-  formal-mutants`, 12 minutes)
-- scan: eight chains stitched by location, each ending on a flop with a
-  reset, and the shift simulation of the final netlist
-- the planned core_clk trunk with four regional gates, with insertion and
-  skew within their targets at both corners
-- the fixed outline in the flow, scan enables buffered after gate cloning,
-  and electrical ECO triggers derived from sign-off limits (r09)
-- one clean `make signoff` (r10) with SIGNOFF PASS, every own script
-  passing, and the release run
-- the hand-off views, read back and committed, and planted faults of the
-  design's own hazards, each caught by a named check: four since r10 and a
-  fifth, wrong kicks after a core reset, since r18, which the grade's
-  configuration also plants
-- release 1.0.1 (r11): a LEF that a trial top routes to without touching an
-  obstruction, Liberty files that are nowhere more optimistic than the
-  layout (F-3 closed), plain SDC per mode and corner, the top's density
-  duties in `doc/integration.rst`, and a timing excerpt in each release's
-  run record
-- finding F-1, fixed in release 1.1 by ECO 1 (r15): the RTL patch with its
-  bench trial and proof (r12, r13), 13 cells added to the routed 1.0.1
-  layout by script with nothing moved, and SIGNOFF PASS on
-  `signoff/ibf_eco1.toml` with `[frozen]` and its goals, its views in
-  `views/eco1/`, and the release run. The interface now states what the
-  block does when `rf_clk` stops outside reset
-
-- the infrastructure of the 150 MHz grade (r16): its copy, constraints,
-  design file and sign-off configuration, a period check in every stage and
-  own check with its bad inputs, a flow whose timing equals sign-off's, the
-  crossing proofs at bounds derived from the clock periods, the bench at
-  6.66 ns with both synchronizer models, and a footprint check against
-  release 1.1's LEF
-- releases 1.0.1 and 1.1 rebuilt byte for byte and signed off from a new
-  clone after the sign-off modes moved into each configuration (r16)
-- the grade's clock tree (r16): the MAC region's gate sited toward the
-  clock's entry, fuller upper tree levels, clock subtrees kept on one side
-  of the SRAM rows, and a scripted clock ECO stage, which on layout c5
-  also repairs slew and capacitance with a 5% margin (r17)
-- release 1.2 on layout c5 (r17): one `make signoff` on a new clone gave
-  SIGNOFF PASS on `signoff/ibf_g150.toml` with the decks, beside SIGNOFF
-  PASS on releases 1.0.1 and 1.1. The own clock check passes at both
-  corners (2.646 ns of insertion, 0.523 ns of core_clk skew, 0.415 ns on
-  rf_clk at the slow corner), every other own check, view check, the
-  footprint check and each bad input pass, and the gating slack of every
-  regional and fine gate is positive in both modes
-- G-6 (r18): the bench's model of frames that leave after a core reset,
-  its directed case `reset_pair`, the runs at both periods with both
-  synchronizer models, and a planted fault of wrong kicks after a core
-  reset in the configurations of releases 1.0.1 and 1.2. One clean `make
-  signoff` (r18) passed every part on the corrected bench but `lock`, and
-  rebuilt the three layouts byte for byte
+- the RTL (`rtl/`) with F-1 and F-5 fixed, its testbench of twelve runs
+  (`tb/`, equal to its locked copy), the SRAM pin check
+  (`make bench-sram`), the F-1 trial (`make bench-f1`) and an extra bench
+  for the mutant survivors (`tests/ibf_reset_edges_tb.sv`)
+- sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` on release
+  1.3's sources: 99.66% of lines and 99.31% of branches, 30 of 30 and 18 of
+  20 mutants with the extra bench (96.7% and 85.0% by the design's bench
+  alone)
+- the crossing-link proof, the kick-drop proof and its bad input on
+  release 1.3's RTL
+- scan: eight chains stitched by location, and the shift simulation of the
+  final netlist (releases 1.0 to 1.2)
+- the planned core_clk trunk with four regional gates, the fixed outline,
+  the electrical ECO triggers, the hand-off views and their checks, and the
+  grade's infrastructure and clock ECO stage (releases 1.0.1 to 1.2)
 
 Open (`signoff/pending` is empty):
-- The bench's locked copy now equals `tb/ibf_tb.sv` of commit 2a4a708, so
-  sign-off's `lock` check passes, and `lock` and the early sign-off are
-  back in `make ci`. No `make signoff` has run on the renewed lock yet, so
-  the three releases keep their SIGNOFF PASS of r17, on the bench before
-  G-6's correction.
+- Release 1.3 is not signed off (see its status above). The gating share
+  needs registers with a synchronous reset that can be gated (the gate
+  enable must include the reset, or the reset must act through the regional
+  gates, which open in reset), which changes synthesis and needs a new
+  layout; the slew miss needs a slew repair after the last antenna repair;
+  the insertion miss needs the tree below the fine gate of the address
+  registers balanced. The 150 MHz grade's layout of r19 has the same
+  gating miss and no sign-off run. Both need their release runs with the
+  new views and figures committed.
+  Until then releases 1.0.1, 1.1 and 1.2 (commit 89a3e91) keep their
+  SIGNOFF PASS of r11, r15 and r17, and carry finding F-5.
+- The kick commit proof (`make formal-commit`, about 8 minutes on release
+  1.1's RTL) had not finished after 200 minutes of PDR on release
+  1.3's RTL, so it is open. `make formal-long-full` was not run on release
+  1.3.
 - G-7 (r18, listed miss): the bench's rf-reset output monitor can run
-  before the block's asynchronous reset when `rf_rst_n` falls in the same
-  picosecond as a falling `rf_clk` edge. `reset_min` at 35 MHz in a copy
-  met it at 6.66 ns with plain synchronizers, seeds 4 and 25 of 40. The
-  bench is locked and its change holds only G-6.
-- Three mutants still survive the bench. None changes a behaviour that the
-  specification states: two move an issue or a link opening by one cycle
-  that it leaves free, one is equal at the ports
-  (`runs/r08_mutant_tests.rst`). The bench and the mutant draw are
-  unchanged.
-- Finding F-1 (`doc/design_review.rst`) stays open on the 1.0.x layout,
-  which `make` still builds and signs off as the frozen design. When
-  `rf_clk` stops while that layout holds 33 frames, two phase 2 issues in a
-  row meet the egress buffer's last free slot, one kick frame is
-  overwritten and the next is lost, and neither is counted in
-  `KICK_DROP_COUNT` (run r12, `make eco-bench-frozen`). Release 1.1 fixes
-  it. The goals of `signoff/ibf_eco1.toml` on added cells (13) and rerouted
-  nets (40) equal the measured figures, and leave no room for another cell;
-  the ECO script repeats byte for byte at 8 threads. The ECO's bounded
-  proofs on the frozen RTL (`make eco-formal-frozen`) reach depth 150 and
-  are not unbounded.
+  before the block's reset clears the tx outputs when `rf_rst_n` falls in
+  the same picosecond as a falling `rf_clk` edge. `reset_min` at 35 MHz in
+  a copy met it at 6.66 ns with plain synchronizers, seeds 4 and 25 of 40.
+  The bench is locked.
+- The bench's random synchronizer model (`tb/ibf_sync_random.sv`, locked)
+  clears its output stage at once, which `rtl/ibf_sync.sv` no longer does,
+  so with that model the SRAM pin check fails the resets and both
+  reset_min runs (34, 396 and 384 violations). The check is run with the
+  RTL's synchronizer, and the bench itself passes with both.
+- A register at an SRAM pin can still sample the falling local reset within
+  its own aperture of a few tens of picoseconds. It then resolves to its
+  old or its reset value while the other pins hold their values from
+  before the reset, so the macro performs the planned access or none. No
+  check covers this. In the same way the registers of a domain can hold a
+  mix of old and reset values for the one cycle after such an edge, which
+  registers without reset (crossing pointers, bunch side registers) can
+  still take, as before this release.
+- Two mutants survive both benches: a lane group's load valid bit reset to
+  1, whose stale step is overwritten before any use, and the known
+  one-cycle-early opening of the core-rf link, which the specification
+  leaves free. `make formal-mutants`, written for the survivors of an
+  earlier draw, fails its `guard` task at step 104 on this RTL (the first
+  difference of the `commit_guard_q` mutant is not the one it claims); it
+  was not analysed further.
 - The Liberty shift is calibrated with an `sg13g2_buf_4` on every input and
   10 fF on every output, and the comparison times the same two netlists, so
   it does not show the model for other drives or loads. Read alone, the max
@@ -310,25 +229,20 @@ Open (`signoff/pending` is empty):
   not in the Liberty files.
 
 Noticed and left:
-- The 1.x outputs of r17 and r18 equal each other byte for byte but were
-  not compared with r15's, whose build was not on the machine; their
-  sign-off figures equal r15's.
 - The flow's timing is more optimistic than sign-off's at some output ports
-  by up to 22 ps (F-4), with at least 0.17 ns of sign-off slack there.
+  by up to 22 ps (F-4).
 - The fast-corner SRAM views are at -55 C against the cells' -40 C.
 - Sign-off does not check metal density. The kit's density deck on the
   block alone reads every global density below the kit's minimum but
   GatPoly's, because the block is delivered without fill
   (`doc/integration.rst`).
-- The clock pins of some cloned fine gates see up to 0.35 ns of slew at the
-  slow corner in the flow's timing (r07 database). Sign-off's 150 ps limit
-  applies to register clock pins, which all meet it.
+- The locked bench runs `reset_min` only at 42 MHz.
 
 ## Tools
 
 The build needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
-Verilog, SymbiYosys, KLayout, Python 3 with pytest, GNU patch for the ECO
-targets, the IHP SG13G2 kit in
+Verilog, SymbiYosys, KLayout, Python 3 with pytest, GNU patch for the
+copies that take a patch, the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`, and the sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off.
 
@@ -336,27 +250,24 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, the grade's proof bounds, sign-off checks on the sources (lock, design, bench, coverage, mutants), the flow through placement with its own checks, and the early sign-off of both modes on the placed database |
+| `make ci` | the test command: model tests, vector check, the link and kick-drop proofs, the grade's proof bounds, sign-off checks on the sources (lock, design, bench, coverage, mutants, with the extra bench), the SRAM pin check (`make bench-sram`), the flow through placement with its own checks, and the early sign-off of both modes on the placed database |
 | `make bench` | builds the testbench with Verilator and makes its twelve runs |
+| `make bench-sram`, `make bench-sram-bad` | the twelve runs with `tb/ibf_sram_check.sv` bound to every SRAM port, and its bad input |
+| `make bench-f1`, `make bench-f1-bad` | the F-1 trial of `eco/f1_bench.patch` on a copy of the bench with both synchronizer models, and the trial without the second-slot rule, which must fail |
+| `make formal-commit` | the kick commit proof through the crossing buffer and its reach task, which must fail |
 | `make final` | the flow from synthesis through placement, the clock tree, routing, the ECO stages and the GDS (`build/flow/final.gds`) |
 | `make views` | LEF, netlist, GDS, SPEF, the max and min Liberty of each corner (one session a corner) and the plain SDC of each mode and corner, in `build/flow/views` |
 | `make check-views` | reads each SDC back on the netlist at its own corner, checks that it is plain SDC, and checks the LEF (`check-views-bad` shows each failing) |
 | `make lef-trial` | routes a trial top around the LEF with a TopMetal2 grid and fails on any violation, open pin, unfed stripe or wire touching an obstruction |
 | `make views-liberty` | every functional port path through the Liberty against the layout at both corners, failing above 5 ps of optimism (`views-liberty-bad` shows the unfolded model failing) |
 | `make timing-excerpt RUN=rNN` | the worst five setup and hold endpoints of each mode and corner from the sign-off run, as `runs/rNN_timing.rst` |
-| `make eco-bench-frozen` | the F-1 trial (`eco/f1_bench.patch`) on a copy of the frozen bench and RTL, passing only if the frozen RTL fails it |
-| `make eco-bench`, `make eco-function`, `make eco-formal` | the bench, sign-off's bench, coverage and mutant checks, and the proofs on a copy with the ECO 1 patches |
-| `make eco-synth`, `make eco-layout` | the patched RTL synthesized in the copy, and ECO 1 applied by script to the released layout in `build/eco1` (`eco-netlist-diff`, `eco-scan-shift` and `eco-scan-shift-bad` check its netlist and chains) |
 | `make g150-src`, `make g150-final`, `make g150-views` | the 150 MHz grade's copy in `build/g150/work`, its flow through the GDS, and its views |
-| `make signoff-g150` | the grade's sign-off: the period checks' bad inputs, the proof bounds, the bench with both synchronizer models, the footprint against release 1.1's LEF, scan shift, view checks, gating slack, `signoff run signoff/ibf_g150.toml` and the own checks in the copy |
+| `make signoff-g150` | the grade's sign-off: the period checks' bad inputs, the proof bounds, the bench with both synchronizer models, the SRAM pin check at 6.66 ns, the footprint against release 1.1's LEF, scan shift, view checks, gating slack, `signoff run signoff/ibf_g150.toml` and the own checks in the copy |
 | `make g150-formal`, `make g150-formal-long` | the crossing proofs at the grade's bounds (`g150/formal`, written by `g150/formal_bounds.py`) |
 | `make g150-stage-classes`, `make g150-gate-slack` | setup slack by path class at each stage, and the gating slack of every regional and fine gate at both corners |
-| `make eco-views`, `make eco-signoff` | the views of the ECO layout in `build/eco1/views`, and its whole sign-off: netlist difference, scan shift, view checks, `signoff run signoff/ibf_eco1.toml` and the own checks on its database |
-| `make eco-formal-frozen` | the bounded commit tasks on the frozen RTL, passing only if both fail where F-1 says (about 50 minutes) |
-| `make signoff` | releases 1.0.1 and 1.1 (`make signoff-1x`: the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input, then ECO 1 and `make eco-signoff`) with `make signoff-g150` beside them |
+| `make signoff` | the 140 MHz release (`make signoff-1x`: the whole flow, the scan shift of the final netlist, the view checks, `signoff run` in both modes, the own checks and each own check's bad input, the F-1 trial, the SRAM pin check and the commit proof) with `make signoff-g150` beside it |
 | `make signoff-own` | the own checks alone, on `CHECK_DATABASE` (default `build/flow/final.odb`) |
 | `make formal-long-full`, `make formal-mutants` | the long proofs, outside CI |
 
-`build/` holds every result and is never committed. A whole `make signoff`
-of the three releases took 197 minutes in r17 (the 1.x build at 8 threads
-and the grade's at 6 beside it); the grade's part ended after 162 of them.
+`build/` holds every result and is never committed. The ECO 1 targets
+(`eco/eco.mk`) are not included in this build; they run at commit 89a3e91.
