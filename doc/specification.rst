@@ -566,11 +566,11 @@ exchange that the reset starts, not by the reset itself. SRAM contents are
 not cleared.
 
 Only the link flags, the first stage of each synchronizer and the tx
-outputs are cleared at once. Every other register takes the reset on a
-clock edge: in the core and rf domains on the first edge of the reset, and
-in the pclk domain on the second, because the APB side applies its reset
-through a register so that the hold, shadow and toggle registers load only
-on decisions made at a clock edge. The registers that drive SRAM address,
+outputs are cleared at once. Every other register takes the reset on the
+first clock edge of the reset, except the APB transfer and response
+registers of the pclk domain, which take it on the second, because the APB
+side applies its reset through a register so that the hold, shadow and
+toggle registers load only on decisions made at a clock edge. The registers that drive SRAM address,
 data and mask pins have no reset. So every SRAM input changes only at a
 rising edge of its clock, also when a reset falls between edges, and at the
 edge after a reset falls an SRAM performs either the access that was
