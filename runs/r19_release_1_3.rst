@@ -199,7 +199,7 @@ Sign-off of the 140 MHz layout
      - lock, design, size, structure, antenna, placement, grid, equiv,
        bench, crossings, coverage, parasitics, slack, corners, macros,
        clocks, constrained, exceptions, sdc, routing, gatesim, rtl, power,
-       mutants, ir, lvs
+       mutants, ir, lvs, drc (with the deck's extra rules, 3,258 s), goals
    * - fail
      - electrical (2 of 19 items: slew in ``func`` and ``shift`` at the
        slow corner, 3 pins over on one net)
@@ -207,7 +207,7 @@ Sign-off of the 140 MHz layout
      - rebuilt (the views were built beside the run and did not exist when
        it started)
    * - not finished when the run was stopped
-     - drc (with the deck's extra rules), faults, goals, levels, record
+     - faults, levels, record
 
 Worst slack from the run's reports:
 

@@ -167,5 +167,5 @@ Area is standard-cell area without the SRAMs.
      - 0
      - +0.040
      - 0
-     - not finished, LVS clean
+     - 0 (kit deck), LVS clean
      - not measured
