@@ -69,16 +69,16 @@ at +0.078 ns setup and +0.018 ns hold, but three checks fail:
 
 Every other sign-off check that finished passed, among them `slack`
 (both modes, both corners), `equiv`, `rtl`, `crossings`, `gatesim`,
-`mutants`, `power`, `ir`, `lvs`, `drc` (with the deck's extra rules, 3,258 s) and
-`goals`. `rebuilt` could not run, because the
-views were built beside the run, and the committed views and
-`runs/signoff.csv` are in any case those of releases 1.0.1 to 1.2.
-Sign-off's worst slack is +0.216 ns setup (slow corner) and +0.040 ns hold
-(fast corner) in `func`. The run was stopped before `faults`, `levels` and `record` had finished. The views of the r19 layout are not committed. The 150 MHz
-grade's layout reached the GDS with the flow's timing at +0.323 ns setup
-and +0.052 ns hold; its clock check passes (2.631 ns of insertion, 0.533 ns
-of skew at the slow corner) and its gating check fails at the same 83.5%.
-It has no sign-off run. `runs/r19_release_1_3.rst` holds the figures.
+`mutants`, `power`, `ir`, `lvs`, `drc` (with the deck's extra rules) and
+`goals`. Sign-off's worst slack is +0.216 ns setup (slow corner) and
++0.040 ns hold (fast corner) in `func`. `rebuilt` could not run, because
+the views were built beside the run, and the committed views and
+`runs/signoff.csv` are in any case those of releases 1.0.1 to 1.2. The run
+was stopped before `faults`, `levels` and `record` had finished. The views
+of the r19 layout are not committed. The 150 MHz grade's layout reached
+the GDS with the flow's timing at +0.323 ns setup and +0.052 ns hold; its
+clock check passes (2.631 ns of insertion, 0.533 ns of skew at the slow
+corner) and its gating check fails at the same 83.5%. It has no sign-off run. `runs/r19_release_1_3.rst` holds the figures.
 
 ![Release 1.3 at 140 MHz, run r19](runs/r19_routed.png)
 
