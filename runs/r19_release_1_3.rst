@@ -206,8 +206,21 @@ Sign-off of the 140 MHz layout
    * - could not run
      - rebuilt (the views were built beside the run and did not exist when
        it started)
-   * - not finished when the run was stopped
-     - faults, levels, record
+   * - fail
+     - record (synth_cells 43,332 against 42,021, timed_endpoints 19,171
+       against 20,304, excepted_endpoints 4,730 against 4,912,
+       setup_slack_ns 0.216 against 0.369: the recorded figures are
+       release 1.0.1's)
+   * - error
+     - faults (4 of 5 caught; ``scan_enable_left_tied`` needs
+       ``build/scan-final/ibf_scan.v``, which ``make signoff-1x`` writes
+       before the sign-off run and this run did not have)
+   * - not applicable
+     - frozen, levels
+
+The verdict was SIGNOFF FAIL, 28 checks passed. Its figures: 43,332
+synthesized cells, 785,790 um2 of standard cells, 2.376 m of wire,
+75.5 mW at the workload, setup +0.21564 ns, hold +0.040168 ns.
 
 Worst slack from the run's reports:
 
@@ -268,9 +281,10 @@ Open
   registers with a synchronous reset over an enable (``$sdffe``), 407 of
   458 are not gated, because ``clockgate`` gates an enable only.
 - ``rebuilt`` could not run (the views were built beside the run), and
-  ``record`` compares with ``runs/signoff.csv``: the committed views and
+  ``record`` fails against ``runs/signoff.csv``: the committed views and
   figures are those of releases 1.0.1 to 1.2, replaced once release 1.3 is
   signed off.
+- ``faults`` erred on the scan fault for want of the scan shift's netlist.
 - The 150 MHz grade's layout reached the GDS; only its clock and gating
   checks were run, and it has no sign-off run.
 - ``views/`` keep the views of releases 1.0.1, 1.1 and 1.2; the 140 MHz

@@ -160,12 +160,13 @@ Area is standard-cell area without the SRAMs.
      - 802,511
    * - `r19 <r19_release_1_3.rst>`_
      - release 1.3 (F-5 fixed, ECO 1 folded into the RTL): the 140 MHz
-       layout to the GDS and sign-off, which fails ``electrical`` (one
-       net), ``rebuilt`` and ``record``; own clock and gating checks fail;
+       layout to the GDS and SIGNOFF FAIL (28 passed; ``electrical`` on one
+       net, ``rebuilt``, ``faults`` and ``record``); own clock and gating
+       checks fail;
        the grade reached the GDS, without sign-off
      - +0.216
      - 0
      - +0.040
      - 0
      - 0 (kit deck), LVS clean
-     - not measured
+     - 785,790

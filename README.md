@@ -73,8 +73,13 @@ Every other sign-off check that finished passed, among them `slack`
 `goals`. Sign-off's worst slack is +0.216 ns setup (slow corner) and
 +0.040 ns hold (fast corner) in `func`. `rebuilt` could not run, because
 the views were built beside the run, and the committed views and
-`runs/signoff.csv` are in any case those of releases 1.0.1 to 1.2. The run
-was stopped before `faults`, `levels` and `record` had finished. The views
+`runs/signoff.csv` are in any case those of releases 1.0.1 to 1.2, so
+`record` fails on synth cells (43,332), endpoint counts and setup slack.
+`faults` erred on the planted scan fault, which needs the scan shift's
+netlist that `make signoff-1x` writes first and that this run did not
+have; the other four planted faults were caught. The run ended SIGNOFF
+FAIL with 28 checks passed (cell area 785,790 um2, 2.376 m of wire,
+75.5 mW at the workload). The views
 of the r19 layout are not committed. The 150 MHz grade's layout reached
 the GDS with the flow's timing at +0.323 ns setup and +0.052 ns hold; its
 clock check passes (2.631 ns of insertion, 0.533 ns of skew at the slow
