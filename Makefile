@@ -22,7 +22,7 @@ RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 export RTL_FILES RTL_INCLUDES
 
 SDC_FILES := $(wildcard constraints/*.sdc)
-SYNTH_INPUTS := design.json $(RTL_FILES) flow/synth.tcl flow/buffer_map.v
+SYNTH_INPUTS := design.json $(RTL_FILES) flow/synth.tcl flow/buffer_map.v flow/enable_map.v
 NETLIST_INPUTS := $(FLOW)/synth.v flow/connect_scan_enable.tcl
 FLOORPLAN_INPUTS := $(FLOW)/netlist.v flow/kit.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOW)/floorplan.odb flow/kit.tcl flow/place.tcl flow/pins.tcl $(SDC_FILES)

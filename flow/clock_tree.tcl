@@ -47,9 +47,57 @@ proc load_position {iterm} {
     return [pin_center $iterm]
 }
 
+# Band of a point: the macros below it in its column
+# A clock net between two bands crosses a macro row, and routed around it
+# took up to nine times its length (a 228 um net read 0.27 pF).
+set tree_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend tree_macros [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+proc item_band {item} {
+    global tree_macros
+    lassign $item x y
+    set band 0
+    foreach macro $tree_macros {
+        lassign $macro low high top
+        if {$x >= $low && $x <= $high && $top < $y} { incr band }
+    }
+    return $band
+}
+
+# Split items at a band boundary, or return nothing when no split fits
+proc band_split {items groups cap} {
+    set items [lsort -integer -index 3 [lmap item $items {lrange [concat $item [item_band $item]] 0 3}]]
+    set bands [lsort -unique -integer [lmap item $items {lindex $item 3}]]
+    if {[llength $bands] < 2} { return {} }
+    set count [llength $items]
+    set best {}
+    foreach band [lrange $bands 0 end-1] {
+        set low 0
+        foreach item $items { if {[lindex $item 3] <= $band} { incr low } }
+        set low_groups [expr {max(1, min($groups - 1, int(ceil(double($low) / $cap))))}]
+        set high_groups [expr {$groups - $low_groups}]
+        if {$low > $cap * $low_groups || $count - $low > $cap * $high_groups} continue
+        set balance [expr {abs(double($low) / $count - 0.5)}]
+        if {![llength $best] || $balance < [lindex $best 0]} { set best [list $balance $low $low_groups] }
+    }
+    if {![llength $best]} { return {} }
+    lassign $best balance low low_groups
+    set items [lmap item $items {lrange $item 0 2}]
+    return [list [lrange $items 0 $low-1] $low_groups [lrange $items $low end] [expr {$groups - $low_groups}]]
+}
+
 # Split items {x y iterm} into groups of at most cap, by bisection
+# Items of different bands part first, where the group sizes allow.
 proc cluster_items {items groups cap} {
     if {$groups <= 1} { return [list $items] }
+    set split [band_split $items $groups $cap]
+    if {[llength $split]} {
+        lassign $split low_items low_groups high_items high_groups
+        return [concat [cluster_items $low_items $low_groups $cap] [cluster_items $high_items $high_groups $cap]]
+    }
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -100,13 +148,23 @@ proc tree_down {net origin items width} {
     }
     set cap 1
     while {$width * $cap < $count} { set cap [expr {$cap * $tree_fanout}] }
-    set groups [expr {int(ceil($count / double($cap)))}]
+    # Upper levels use every slot, so that each buffer below drives fewer
+    # and nearer buffers; the depth stays the fewest that the fanout allows
+    set groups [expr {max(int(ceil($count / double($cap))), min($width, int(ceil($count / double($tree_fanout)))))}]
     foreach group [cluster_items $items $groups $cap] {
         lassign [items_centroid $group] x y
         if {[llength $group] > $tree_fanout} {
+            # Halfway to the driver, unless that lies across a macro row
+            # from the whole group: the buffer then stays at the group's
+            # centre, and only its one input wire crosses
             lassign $origin from_x from_y
-            set x [expr {($x + $from_x) / 2}]
-            set y [expr {($y + $from_y) / 2}]
+            set half_x [expr {($x + $from_x) / 2}]
+            set half_y [expr {($y + $from_y) / 2}]
+            set bands [lsort -unique [lmap item $group {item_band $item}]]
+            if {[llength $bands] > 1 || [item_band [list $half_x $half_y]] == [lindex $bands 0]} {
+                set x $half_x
+                set y $half_y
+            }
             set master sg13g2_buf_16
         } else {
             set master [expr {[items_span $group] < 120.0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
@@ -157,10 +215,13 @@ proc cluster_tree {net} {
         set net $below
     }
 
-    # Half the net's fanout for each class when both are present
+    # When both classes are present, the registers take the fewest slots
+    # that hold them three levels deep, and the gates the rest
     if {[llength $gates] && [llength $sinks]} {
-        tree_down $net $origin $gates [expr {$tree_fanout / 2}]
-        tree_down $net $origin $sinks [expr {$tree_fanout / 2}]
+        set sink_width 1
+        while {$sink_width * $tree_fanout ** 3 < [llength $sinks] && $sink_width < $tree_fanout / 2} { incr sink_width }
+        tree_down $net $origin $gates [expr {$tree_fanout - $sink_width}]
+        tree_down $net $origin $sinks $sink_width
     } else {
         tree_down $net $origin [concat $gates $sinks] $tree_fanout
     }

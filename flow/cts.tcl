@@ -122,8 +122,10 @@ proc point_along {path length} {
 # lanes, so one enable's registers can span most of the array. Each clone
 # takes the same enable, test enable and clock and drives the registers of
 # one patch of at most 250 um across, or 16 registers.
+# A patch never spans a macro row.
 proc split_patches {items} {
-    if {[llength $items] <= 16 || [items_span $items] <= 250.0} { return [list $items] }
+    set bands [lsort -unique [lmap item $items {item_band $item}]]
+    if {[llength $bands] == 1 && ([llength $items] <= 16 || [items_span $items] <= 250.0)} { return [list $items] }
     return [concat {*}[lmap part [cluster_items $items 2 [llength $items]] {split_patches $part}]]
 }
 set clones 0
@@ -276,6 +278,18 @@ foreach region $regions {
     lassign $center($region) x y
     lassign [nearest_arm $x $y] arm along px py
     set site($region) [list [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]
+    # The MAC region's leaves span the core's width, and core_clk enters at
+    # the west: from a gate at their centroid, the west leaves' clock ran
+    # east along the trunk and back, and came last among the leaves. Its
+    # gate goes halfway from the centroid to the leaves' west edge, on the
+    # same row.
+    if {$region eq "mac"} {
+        set west [tcl::mathfunc::min {*}[lmap leaf $leaves($region) {lindex [pin_center $leaf] 0}]]
+        set x [expr {($x + $west) / 2}]
+        lassign [nearest_arm $x $y] arm along px py
+        set site($region) [list $x [expr {($y + $py) / 2}]]
+        puts [format "region mac: leaves from x %.1f, gate site %.1f %.1f" $west {*}$site($region)]
+    }
     set arm_of($region) $arm
     set along_of($region) $along
     lappend taps($arm) $along

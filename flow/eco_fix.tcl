@@ -148,6 +148,40 @@ foreach inst [$block getInsts] {
 }
 puts "eco_fix: $index SRAM inputs driven from a buffer at the pin"
 
+# Buffer slow signal nets at their driver
+# repair_design judged these nets on estimated parasitics. A weak driver's
+# routed wire can come out slower than the cells' slew limit, and a diode
+# of the antenna repair, which follows this judgement, adds to its load.
+# The trigger keeps 15% of the limit for that.
+set in [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+regexp {default_max_transition\s*:\s*([0-9.]+)} [read $in] match cell_slew
+close $in
+set signal_trigger [expr {$cell_slew / 1.15}]
+set slow {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $slow [$net getName]]} continue
+        set slew [pin_slew [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        if {$slew eq "" || $slew < $signal_trigger} continue
+        dict set slow [$net getName] $net
+    }
+}
+set index 0
+dict for {name net} $slow {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 -location [pin_point $driver] -buffer_name ${prefix}_slew_$index
+    incr index
+}
+puts [format "eco_fix: %d signal nets with pins over %.3f ns (limit %.4f), %d buffered at their driver" \
+    [dict size $slow] $signal_trigger $cell_slew $index]
+
 # Strengthen the clock leaves with slow register clock pins
 # A weaker leaf buffer is upsized. A full-size one gets a twin that takes
 # the farther half of the loads, on its own input net or the nearest one

@@ -48,6 +48,15 @@ synth -top $top -flatten -run coarse:fine
 synth -top $top -run fine:check -noabc
 opt -purge
 
+# Registers with a synchronous reset over an enable load on their reset too
+# clockgate leaves such a register ungated, since its enable alone does not
+# hold it. As an enable register whose enable includes the reset, it can
+# share a gate with the registers of the same enable and reset.
+techmap -map flow/enable_map.v
+simplemap
+opt_merge
+opt_clean
+
 # Infer fine clock gates
 # SCE is tied low here and connected to scan_en by connect_scan_enable.tcl.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
