@@ -6,19 +6,19 @@ ibf,bench_idle_start_ns,42273
 ibf,bench_latency_ns,476
 ibf,bench_load_end_ns,81103
 ibf,bench_load_start_ns,41273
-ibf,cell_area_um2,789023
+ibf,cell_area_um2,772856
 ibf,core_area_um2,2.32501e+06
 ibf,die_area_um2,2.39351e+06
-ibf,excepted_endpoints,4912
+ibf,excepted_endpoints,4794
 ibf,exceptions,22
-ibf,hold_slack_ns,0.070224
+ibf,hold_slack_ns,0.076036
 ibf,max_delays_ns,90.94
 ibf,period_ns,7.14
-ibf,power_mw,75.4838
-ibf,setup_slack_ns,0.369219
-ibf,synth_cells,42021
-ibf,timed_endpoints,20304
-ibf,wire_length_um,2.37899e+06
+ibf,power_mw,73.0903
+ibf,setup_slack_ns,0.282201
+ibf,synth_cells,42778
+ibf,timed_endpoints,19263
+ibf,wire_length_um,2.33063e+06
 ibf-eco1,bench_coef_wait_pclk,193
 ibf-eco1,bench_cycles_per_bunch,31.966
 ibf-eco1,bench_idle_end_ns,51839

@@ -16,7 +16,7 @@ sdc = ["constraints/ibf_shift.sdc"]
 [vars]
 layout = "build/g150/work/build/flow"
 
-# Release 1.1's function, synthesized and laid out at 6.66 ns
+# Release 1.3 synthesized and laid out at 6.66 ns
 [files]
 synth = "$layout/synth.v"
 odb = "$layout/final.odb"
@@ -32,7 +32,7 @@ max = 6.66
 figure = "bench_latency_ns"
 max = 539.5
 
-# Hand-off views of release 1.2, committed and rebuilt by make g150-views
+# Hand-off views of the grade, committed and rebuilt by make g150-views
 
 [[rebuilt]]
 committed = "views/g150/ibf.lef"

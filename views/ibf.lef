@@ -782,7 +782,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 173.78 0.72 173.98 ;
+        RECT  0 171.68 0.72 171.88 ;
     END
   END rx_bunch[0]
   PIN rx_bunch[1]
@@ -790,7 +790,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 175.88 0.72 176.08 ;
+        RECT  0 173.78 0.72 173.98 ;
     END
   END rx_bunch[1]
   PIN rx_bunch[2]
@@ -806,7 +806,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 171.68 0.72 171.88 ;
+        RECT  0 186.38 0.72 186.58 ;
     END
   END rx_bunch[3]
   PIN rx_bunch[4]
@@ -814,7 +814,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 182.18 0.72 182.38 ;
+        RECT  0 175.88 0.72 176.08 ;
     END
   END rx_bunch[4]
   PIN rx_data[0]
@@ -830,7 +830,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 188.48 0.72 188.68 ;
+        RECT  0 182.18 0.72 182.38 ;
     END
   END rx_data[10]
   PIN rx_data[11]
@@ -854,7 +854,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 186.38 0.72 186.58 ;
+        RECT  0 188.48 0.72 188.68 ;
     END
   END rx_data[13]
   PIN rx_data[14]
@@ -878,7 +878,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 198.98 0.72 199.18 ;
+        RECT  0 201.08 0.72 201.28 ;
     END
   END rx_data[16]
   PIN rx_data[17]
@@ -894,7 +894,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 203.18 0.72 203.38 ;
+        RECT  0 209.48 0.72 209.68 ;
     END
   END rx_data[18]
   PIN rx_data[19]
@@ -902,7 +902,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 201.08 0.72 201.28 ;
+        RECT  0 211.58 0.72 211.78 ;
     END
   END rx_data[19]
   PIN rx_data[1]
@@ -910,7 +910,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 209.48 0.72 209.68 ;
+        RECT  0 213.68 0.72 213.88 ;
     END
   END rx_data[1]
   PIN rx_data[20]
@@ -918,7 +918,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 205.28 0.72 205.48 ;
+        RECT  0 196.88 0.72 197.08 ;
     END
   END rx_data[20]
   PIN rx_data[21]
@@ -926,7 +926,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 196.88 0.72 197.08 ;
+        RECT  0 215.78 0.72 215.98 ;
     END
   END rx_data[21]
   PIN rx_data[22]
@@ -934,7 +934,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 211.58 0.72 211.78 ;
+        RECT  0 217.88 0.72 218.08 ;
     END
   END rx_data[22]
   PIN rx_data[23]
@@ -942,7 +942,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 213.68 0.72 213.88 ;
+        RECT  0 219.98 0.72 220.18 ;
     END
   END rx_data[23]
   PIN rx_data[2]
@@ -950,7 +950,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 215.78 0.72 215.98 ;
+        RECT  0 222.08 0.72 222.28 ;
     END
   END rx_data[2]
   PIN rx_data[3]
@@ -958,7 +958,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 217.88 0.72 218.08 ;
+        RECT  0 198.98 0.72 199.18 ;
     END
   END rx_data[3]
   PIN rx_data[4]
@@ -966,7 +966,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 219.98 0.72 220.18 ;
+        RECT  0 224.18 0.72 224.38 ;
     END
   END rx_data[4]
   PIN rx_data[5]
@@ -974,7 +974,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 222.08 0.72 222.28 ;
+        RECT  0 226.28 0.72 226.48 ;
     END
   END rx_data[5]
   PIN rx_data[6]
@@ -1014,7 +1014,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 224.18 0.72 224.38 ;
+        RECT  0 205.28 0.72 205.48 ;
     END
   END rx_first
   PIN rx_valid
@@ -1022,7 +1022,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 226.28 0.72 226.48 ;
+        RECT  0 203.18 0.72 203.38 ;
     END
   END rx_valid
   PIN scan_en
@@ -1182,7 +1182,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 215.78 1948.32 215.98 ;
+        RECT  1947.6 228.38 1948.32 228.58 ;
     END
   END tx_bunch[1]
   PIN tx_bunch[2]
@@ -1190,7 +1190,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 247.28 1948.32 247.48 ;
+        RECT  1947.6 222.08 1948.32 222.28 ;
     END
   END tx_bunch[2]
   PIN tx_bunch[3]
@@ -1198,7 +1198,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 211.58 1948.32 211.78 ;
+        RECT  1947.6 247.28 1948.32 247.48 ;
     END
   END tx_bunch[3]
   PIN tx_bunch[4]
@@ -1206,7 +1206,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 240.98 1948.32 241.18 ;
+        RECT  1947.6 230.48 1948.32 230.68 ;
     END
   END tx_bunch[4]
   PIN tx_data[0]
@@ -1214,7 +1214,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 186.38 1948.32 186.58 ;
+        RECT  1947.6 173.78 1948.32 173.98 ;
     END
   END tx_data[0]
   PIN tx_data[10]
@@ -1222,7 +1222,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 236.78 1948.32 236.98 ;
+        RECT  1947.6 188.48 1948.32 188.68 ;
     END
   END tx_data[10]
   PIN tx_data[11]
@@ -1230,7 +1230,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 232.58 1948.32 232.78 ;
+        RECT  1947.6 190.58 1948.32 190.78 ;
     END
   END tx_data[11]
   PIN tx_data[12]
@@ -1238,7 +1238,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 196.88 1948.32 197.08 ;
+        RECT  1947.6 217.88 1948.32 218.08 ;
     END
   END tx_data[12]
   PIN tx_data[13]
@@ -1246,7 +1246,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 243.08 1948.32 243.28 ;
+        RECT  1947.6 192.68 1948.32 192.88 ;
     END
   END tx_data[13]
   PIN tx_data[14]
@@ -1254,7 +1254,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 169.58 1948.32 169.78 ;
+        RECT  1947.6 175.88 1948.32 176.08 ;
     END
   END tx_data[14]
   PIN tx_data[15]
@@ -1262,7 +1262,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 171.68 1948.32 171.88 ;
+        RECT  1947.6 184.28 1948.32 184.48 ;
     END
   END tx_data[15]
   PIN tx_data[16]
@@ -1270,7 +1270,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 194.78 1948.32 194.98 ;
+        RECT  1947.6 186.38 1948.32 186.58 ;
     END
   END tx_data[16]
   PIN tx_data[17]
@@ -1278,7 +1278,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 205.28 1948.32 205.48 ;
+        RECT  1947.6 201.08 1948.32 201.28 ;
     END
   END tx_data[17]
   PIN tx_data[18]
@@ -1286,7 +1286,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 234.68 1948.32 234.88 ;
+        RECT  1947.6 211.58 1948.32 211.78 ;
     END
   END tx_data[18]
   PIN tx_data[19]
@@ -1294,7 +1294,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 222.08 1948.32 222.28 ;
+        RECT  1947.6 215.78 1948.32 215.98 ;
     END
   END tx_data[19]
   PIN tx_data[1]
@@ -1302,7 +1302,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 173.78 1948.32 173.98 ;
+        RECT  1947.6 171.68 1948.32 171.88 ;
     END
   END tx_data[1]
   PIN tx_data[20]
@@ -1310,7 +1310,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 188.48 1948.32 188.68 ;
+        RECT  1947.6 203.18 1948.32 203.38 ;
     END
   END tx_data[20]
   PIN tx_data[21]
@@ -1318,7 +1318,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 203.18 1948.32 203.38 ;
+        RECT  1947.6 232.58 1948.32 232.78 ;
     END
   END tx_data[21]
   PIN tx_data[22]
@@ -1334,7 +1334,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 238.88 1948.32 239.08 ;
+        RECT  1947.6 198.98 1948.32 199.18 ;
     END
   END tx_data[23]
   PIN tx_data[24]
@@ -1342,7 +1342,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 201.08 1948.32 201.28 ;
+        RECT  1947.6 243.08 1948.32 243.28 ;
     END
   END tx_data[24]
   PIN tx_data[25]
@@ -1350,7 +1350,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 245.18 1948.32 245.38 ;
+        RECT  1947.6 234.68 1948.32 234.88 ;
     END
   END tx_data[25]
   PIN tx_data[26]
@@ -1358,7 +1358,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 192.68 1948.32 192.88 ;
+        RECT  1947.6 207.38 1948.32 207.58 ;
     END
   END tx_data[26]
   PIN tx_data[27]
@@ -1366,7 +1366,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 198.98 1948.32 199.18 ;
+        RECT  1947.6 236.78 1948.32 236.98 ;
     END
   END tx_data[27]
   PIN tx_data[28]
@@ -1374,7 +1374,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 226.28 1948.32 226.48 ;
+        RECT  1947.6 194.78 1948.32 194.98 ;
     END
   END tx_data[28]
   PIN tx_data[29]
@@ -1382,7 +1382,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 207.38 1948.32 207.58 ;
+        RECT  1947.6 196.88 1948.32 197.08 ;
     END
   END tx_data[29]
   PIN tx_data[2]
@@ -1390,7 +1390,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 182.18 1948.32 182.38 ;
+        RECT  1947.6 169.58 1948.32 169.78 ;
     END
   END tx_data[2]
   PIN tx_data[30]
@@ -1398,7 +1398,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 177.98 1948.32 178.18 ;
+        RECT  1947.6 180.08 1948.32 180.28 ;
     END
   END tx_data[30]
   PIN tx_data[31]
@@ -1406,7 +1406,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 230.48 1948.32 230.68 ;
+        RECT  1947.6 205.28 1948.32 205.48 ;
     END
   END tx_data[31]
   PIN tx_data[3]
@@ -1414,7 +1414,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 175.88 1948.32 176.08 ;
+        RECT  1947.6 177.98 1948.32 178.18 ;
     END
   END tx_data[3]
   PIN tx_data[4]
@@ -1422,7 +1422,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 184.28 1948.32 184.48 ;
+        RECT  1947.6 182.18 1948.32 182.38 ;
     END
   END tx_data[4]
   PIN tx_data[5]
@@ -1430,7 +1430,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 224.18 1948.32 224.38 ;
+        RECT  1947.6 238.88 1948.32 239.08 ;
     END
   END tx_data[5]
   PIN tx_data[6]
@@ -1438,7 +1438,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 219.98 1948.32 220.18 ;
+        RECT  1947.6 224.18 1948.32 224.38 ;
     END
   END tx_data[6]
   PIN tx_data[7]
@@ -1446,7 +1446,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 228.38 1948.32 228.58 ;
+        RECT  1947.6 226.28 1948.32 226.48 ;
     END
   END tx_data[7]
   PIN tx_data[8]
@@ -1454,7 +1454,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 190.58 1948.32 190.78 ;
+        RECT  1947.6 219.98 1948.32 220.18 ;
     END
   END tx_data[8]
   PIN tx_data[9]
@@ -1462,7 +1462,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 213.68 1948.32 213.88 ;
+        RECT  1947.6 245.18 1948.32 245.38 ;
     END
   END tx_data[9]
   PIN tx_first
@@ -1470,7 +1470,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 180.08 1948.32 180.28 ;
+        RECT  1947.6 213.68 1948.32 213.88 ;
     END
   END tx_first
   PIN tx_valid
@@ -1478,7 +1478,7 @@ MACRO ibf
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  1947.6 217.88 1948.32 218.08 ;
+        RECT  1947.6 240.98 1948.32 241.18 ;
     END
   END tx_valid
   PIN VSS
