@@ -5,10 +5,9 @@ source flow/views_corner.tcl
 # Read the constraints without their port drivers
 # write_timing_model would count the clock port's driving cell into every
 # arc, and set_drive 0 leaves a driving cell in place, so the drivers are
-# only recorded here and set once the model is written.
-set drivers {}
+# skipped here. The port paths are timed with them in a session of their own.
 rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} { lappend ::drivers $args }
+proc set_driving_cell {args} {}
 read_sdc constraints/ibf_func.sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
@@ -29,13 +28,17 @@ if {$fold} {
         error "views: $handoff is missing, write the hand-off constraints before the Liberty"
     }
 
-    # Time every port path of the layout with its drivers
-    foreach driver $drivers {
-        set_driving_cell {*}$driver
-    }
-    set port_paths_proc_only 1
-    source flow/views_path_layout.tcl
-    write_port_paths $work/liberty_fold_layout_$corner.tsv
+    # Time every port path of the layout with the hand-off constraints
+    # The budgets of this session were placed without the port drivers,
+    # which moves the mean clock arrival at the port registers (13 ps on
+    # rf_clk at the slow corner of run r20). The layout is timed as a top
+    # and make views-liberty time it, with the hand-off file and its drivers.
+    set ::env(CORNER) $corner
+    set ::env(VIEWS_IN) $flow
+    set ::env(VIEWS_OUT) $views
+    set ::env(MODE) func
+    set ::env(PORT_PATHS) $work/liberty_fold_layout_$corner.tsv
+    exec openroad -no_init -exit flow/views_path_layout.tcl >& $work/liberty_fold_layout_$corner.log
 
     # Time the same paths through the unfolded model in a top
     set ::env(CORNER) $corner
