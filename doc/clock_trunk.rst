@@ -218,17 +218,17 @@ allows at the typical corner (92.5 ps worst in r09). The subtrees below the
 gates and their balancing are described in the clocking section of the
 specification.
 
-150 MHz grade
--------------
+Release 1.3
+-----------
 
-Release 1.2 builds the trunk and the gates as above, with four changes in
-its copy's scripts (``g150/flow.patch``). Release 1.1's tree stays as it is.
+Release 1.3 builds the tree with three rules that release 1.2 first used in
+the grade's copy. They are part of ``flow/clock_tree.tcl`` and
+``flow/cts.tcl`` now, so both frequencies use them.
 
 - The MAC region's gate goes halfway from its leaves' centroid to their
-  west edge, on the same row (at 617 um instead of 1,101 um). The region's
-  leaves span the core's width and ``core_clk`` enters at the west, so from
-  a gate at the centroid the clock of the west leaves ran east along the
-  trunk and back.
+  west edge, on the same row. The region's leaves span the core's width and
+  ``core_clk`` enters at the west, so from a gate at the centroid the clock
+  of the west leaves ran east along the trunk and back.
 - Subtree levels above the last use every fanout slot, so that each buffer
   drives fewer and nearer buffers. Where a gate's net also drives
   registers, the registers take the fewest slots that hold them three
@@ -238,13 +238,84 @@ its copy's scripts (``g150/flow.patch``). Release 1.1's tree stays as it is.
   of the middle row to the other crosses only at its 40 um channel or
   around its ends. A group buffer whose halfway point lies across a row
   from its whole group stands at the group's centre.
-- The ``core_clk`` balancing window is 0.35 ns instead of 0.45 ns, and a
-  clock ECO stage (``flow/eco_clock.tcl``) after the electrical ECO makes
+
+Release 1.3 also has 151 fine gates where release 1.1 had 137, because the
+registers with a synchronous reset over an enable are gated too
+(``flow/enable_map.v``). ``make check-clock`` on the 140 MHz layout of run
+r20 reads the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow insertion (ns)
+     - slow skew (ns)
+     - fast insertion (ns)
+     - fast skew (ns)
+   * - MAC array
+     - 2.675
+     - 0.52
+     - 1.162
+     - 0.26
+   * - coefficient store
+     - 2.547
+     - 0.43
+     - 1.117
+     - 0.17
+   * - sequencer and state
+     - 2.448
+     - 0.28
+     - 1.078
+     - 0.15
+   * - crossing buffers
+     - 2.184
+     - 0.07
+     - 0.951
+     - 0.04
+   * - behind fine gates only
+     - 2.460
+     - 0.37
+     - 1.063
+     - 0.15
+   * - ungated
+     - 2.206
+     - 0.11
+     - 0.953
+     - 0.04
+   * - all of ``core_clk``
+     - 2.675
+     - 0.585
+     - 1.162
+     - 0.26
+   * - ``rf_clk``
+     - 1.577
+     - 0.43
+     - 0.659
+     - 0.19
+   * - ``pclk``
+     - 1.245
+     - 0.16
+     - 0.531
+     - 0.07
+
+Insertion is the latest arrival of each group. The 140 MHz layout of run
+r19, built before these rules, read 2.751 ns in the MAC region and failed
+the 2.7 ns target.
+
+150 MHz grade
+-------------
+
+The grade builds the trunk, the gates and the subtrees as above, with two
+changes in its copy's scripts (``g150/flow.patch``).
+
+- The ``core_clk`` balancing window is 0.35 ns instead of 0.45 ns.
+- A clock ECO stage (``flow/eco_clock.tcl``) after the electrical ECO makes
   each delay cell and weaker buffer above a leaf later than 2.6 ns a
   ``sg13g2_buf_16``, where the earliest leaf below it stays within 0.55 ns
   of that target. It then repairs slew and capacitance with a 5% margin
-  against the limits, before its timing repair (layout c5).
+  against the limits, before its timing repair.
 
 The grade's insertion and skew are in its run records
 (``runs/r16_grade_150.rst`` for layouts c3 and c4,
-``runs/r17_release_1_2.rst`` for layout c5).
+``runs/r17_release_1_2.rst`` for layout c5, ``runs/r20_release_1_3.rst``
+for release 1.3).

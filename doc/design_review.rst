@@ -251,13 +251,13 @@ carries both fixes and is laid out anew as release 1.3.
        could write a kick word into the frame on tx, and a coefficient
        write could land at a mixture of two addresses in any set.
      - serious
-     - fixed in the RTL (commits 761d952 and 543465f); the layouts of
-       release 1.3 are not yet signed off (run r19). Registers
+     - fixed in the RTL (commits 761d952 and 543465f) and in release
+       1.3, laid out in run r20 (140 MHz signed off; the 150 MHz grade not yet). Registers
        take the reset on a clock edge, but for the link flags, the first
        synchronizer stages and the tx outputs; SRAM address, data and
        mask registers have no reset; synchronizer outputs and the links'
        traffic flag change only at edges; the coefficient write data and
-       mask are held at zero outside a granted write; the APB side applies
+       mask are held at zero unless a write request is pending; the APB side applies
        its reset through a register, so its hold, shadow and toggle
        registers load only on edge decisions. A register at an SRAM pin
        can still sample the falling local reset within its own aperture of

@@ -15,14 +15,14 @@ database, one timing session for each corner. The LEF, the Liberty files and
 the SDC files are also committed in ``views/``, and sign-off checks that the
 committed files equal the rebuilt ones.
 
-Those are the views of release 1.0.1. Release 1.1 is the same layout with
-ECO 1, which fixes finding F-1 (``doc/design_review.rst``). Its views are
-built by ``make eco-views`` into ``build/eco1/views`` with the same scripts
-and committed in ``views/eco1/``. Its LEF and SDC files are byte-identical
-to those of release 1.0.1, so a top planned on 1.0.1 takes release 1.1
-without a change of floorplan or constraints. Its Liberty files differ in the
-cell area by 0.5 and in at most 15 table rows by at most 0.38 ps. A top is
-timed with the files of the release that it instantiates.
+Those are the views of release 1.3 at 140 MHz. Release 1.3 has the
+outline, the supply stripes and the pin tracks of releases 1.0.1 and 1.1,
+but 57 of the 184 signal pins (20 ``rx_*`` pins on the west edge and 37
+``tx_*`` pins on the east edge) sit on other tracks of the same span, so a
+top planned on release 1.1 must reconnect those pins. The LEF of release
+1.1 stays in ``views/eco1/``, and the views of releases 1.0.1 and 1.1 are
+rebuilt at commit 89a3e91. A top is timed with the files of the release
+that it instantiates.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +129,8 @@ Supply
 ``VDD`` and ``VSS`` are TopMetal1 stripes, 2.2 um wide, that run north to
 south over the whole core at a pitch of 75.6 um per net (28 ``VDD`` and 26
 ``VSS`` pin shapes, one of ``VDD`` shortened around the clock pin). Each
-stripe is a pin. The static drop of 0.13% measured at sign-off (run r10) assumes that
-every TopMetal1 pin is fed. Connect each stripe from a TopMetal2 grid above
+stripe is a pin. The static drop of 0.11% measured at sign-off (run r20)
+assumes that every TopMetal1 pin is fed. Connect each stripe from a TopMetal2 grid above
 it, with at least one via array on every stripe. A top grid that feeds only
 some stripes raises the drop inside the block, and that figure was not
 measured.
@@ -149,22 +149,24 @@ Clocks
    * - ``core_clk``
      - 7.14 ns
      - 40 ns
-     - 2.08 to 2.61 ns
-     - 0.88 to 1.24 ns
+     - 2.09 to 2.68 ns
+     - 0.90 to 1.17 ns
    * - ``rf_clk``
      - 23.8 ns
      - 40 ns
-     - 1.14 to 1.55 ns
-     - 0.47 to 0.65 ns
+     - 1.15 to 1.58 ns
+     - 0.47 to 0.66 ns
    * - ``pclk``
      - 20 ns
      - 40 ns
-     - 1.03 to 1.25 ns
-     - 0.44 to 0.55 ns
+     - 1.09 to 1.25 ns
+     - 0.46 to 0.53 ns
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Insertion is the late arrival at the flop and SRAM
-clock pins with the 5% late derate. The Liberty files carry the block's
+clock pins with the 5% late derate, on the 140 MHz layout of release 1.3
+(run r20), and leaves out the four regional gate enable registers, which
+are clocked from the trunk at 0.46 to 0.88 ns (slow). The Liberty files carry the block's
 clock-to-output and setup figures with this latency included, so balance the
 top's clock to the block's pins, not to its registers.
 
@@ -318,8 +320,8 @@ ports again with the filled parasitics if your margin is small.
 150 MHz grade
 -------------
 
-Release 1.2 is the 150 MHz grade of release 1.1. It has the function, the
-outline and the pins of release 1.1, and it is laid out again with
+The 150 MHz grade of release 1.3 has the function of the 140 MHz design
+and the outline and pins of release 1.1, and it is laid out with
 ``core_clk`` at 6.66 ns. ``rf_clk``, ``pclk``, the port budgets and the
 25 MHz shift mode are unchanged. Take the views of the release that your top
 instantiates.
@@ -332,29 +334,28 @@ instantiates.
      - ``core_clk``
      - views
    * - ``views/``
-     - 1.0.1
+     - 1.3
      - 140 MHz (7.14 ns)
      - as listed in Hand-off views
    * - ``views/eco1/``
      - 1.1
      - 140 MHz (7.14 ns)
-     - LEF and SDC equal to 1.0.1, Liberty of the ECO 1 layout
+     - the views of the ECO 1 layout, built at commit 89a3e91
    * - ``views/g150/``
-     - 1.2
+     - 1.3, 150 MHz grade
      - 150 MHz (6.66 ns)
      - LEF with the footprint of release 1.1, Liberty and SDC of the grade
 
-The views of release 1.2 are built by ``make g150-views`` from the layout of
-the grade with the same scripts. Its LEF has the outline and pins of release
-1.1, so a top planned on release 1.1 keeps its floorplan. Its Liberty files
-carry the clock latency of that layout, and its functional SDC files
-constrain ``core_clk`` at 6.66 ns. The insertion ranges under Clocks and the
-static drop of 0.13% under Supply belong to the 140 MHz layout. For the
-grade's layout c5 (run r17) the latest register clock pin is reached 2.646 ns
-after ``core_clk`` at the slow corner and 1.217 ns at the fast one, with
-0.523 ns and 0.316 ns of ``core_clk`` skew, and the static drop is 0.137%
-on VSS and 0.117% on VDD. Sign-off of release 1.2 holds the static drop of
-each rail to 2%.
+The grade's views are built by ``make g150-views`` from its layout with the
+same scripts. Its LEF has the outline and pins of release 1.1, so a top
+planned on release 1.1 keeps its floorplan. Its Liberty files carry the
+clock latency of that layout, and its functional SDC files constrain
+``core_clk`` at 6.66 ns. The insertion ranges under Clocks and the static
+drop under Supply belong to the 140 MHz layout. For the grade's layout of
+run r20 the latest register clock pin is reached 2.587 ns after
+``core_clk`` at the slow corner and 1.185 ns at the fast one, with
+0.464 ns and 0.274 ns of ``core_clk`` skew, and the
+static drop is 0.116%. Sign-off holds the static drop of each rail to 2%.
 
 .. list-table::
    :header-rows: 1

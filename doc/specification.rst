@@ -438,6 +438,8 @@ state, and the crossing buffers. Each gate's enable register is placed beside
 the gate on the same trunk net, so the enable path starts and ends on the
 early clock. The enable is computed one cycle ahead by the ungated front end
 of the sequencer. Finer gating below the regions is inferred by synthesis.
+A register whose synchronous reset takes priority over its enable is gated
+with the reset added to its gate enable, so that it is clocked in reset.
 The tree builder makes only the subtrees below the gates. ``rf_clk`` has its
 own balanced tree from the west edge.
 
@@ -466,8 +468,8 @@ Subtrees
 A lane group's registers follow the coefficient memories of its three lanes,
 so one fine gate's registers can span most of the array. Each fine gate
 whose registers spread over more than 250 um is therefore cloned, one clone
-for each patch of at most 250 um across or 16 registers (140 clones). A
-clone takes the same ``GATE``, ``SCE`` and clock, and is placed at the
+for each patch of at most 250 um across or 16 registers, and no patch
+spans a macro row. A clone takes the same ``GATE``, ``SCE`` and clock, and is placed at the
 centroid of its patch like every other fine gate. The scan enable is
 buffered after the cloning, so that each clone's ``SCE`` counts in the
 fanout of its branch.
@@ -475,11 +477,16 @@ fanout of its branch.
 Every net below a gate driver, a fine gate or a leaf buffer then gets a tree
 from ``flow/clock_tree.tcl``, built top-down with the fewest levels that the
 kit's fanout limit of 8 allows (721 buffers). The sinks are cut into groups
-by bisection along the wider side. A buffer that drives sinks sits at their
-centroid, and one that drives buffers sits halfway from its driver to their
-centroid, so that no branch doubles back. On a net that carries both fine
-gates and registers, each kind gets half the fanout and a tree of its own,
-so the gates sit on the shallower branch. A fine gate drives one
+by bisection along the wider side, and sinks on two sides of a macro row
+part first. Levels above the last use every fanout slot. A buffer that
+drives sinks sits at their centroid, and one that drives buffers sits
+halfway from its driver to their centroid, so that no branch doubles back,
+unless that point lies across a macro row from its whole group. On a net
+that carries both fine gates and registers, each kind gets a tree of its
+own, and the registers take the fewest slots that hold them three levels
+deep, so the gates sit on the shallower branch. The MAC region's gate sits
+halfway from its leaves' centroid to their west edge, nearer the clock
+pin. A fine gate drives one
 ``sg13g2_buf_16`` beside it. The tree builder's binary branching had put
 five buffer levels below a gate of 500 registers, where three suffice.
 
@@ -748,18 +755,23 @@ sign-off applies to delays, covers what remains between the two.
      - 150 ps at the typical corner
      - 0.150 / 1.05 = 0.143 ns
      - larger leaf buffer, or a twin for the farther half of its loads
+   * - any other cell input
+     - default_max_transition of the cell Liberty, 2.5074 ns
+     - 2.5074 / 1.15 = 2.180 ns
+     - buffer beside the net's driver
 
 The limits are read from the kit's Liberty files when the ECO runs, so
-another netlist is judged by the same rule.
+another netlist is judged by the same rule. Cell inputs keep 15% in hand,
+because the antenna repair that ends each ECO pass can add a diode to a net
+after it was judged.
 
 150 MHz grade
 -------------
 
-Release 1.2 is a 150 MHz grade of release 1.1. It has the function of
-release 1.1 (the frozen RTL with ``eco/f1_rtl.patch``) and the same outline
-and pins, and it is laid out again with ``core_clk`` at 6.66 ns. ``rf_clk``,
-``pclk``, the port budgets and the 25 MHz shift mode are unchanged, and so is
-every cycle count in this specification. The table gives each figure of this
+The 150 MHz grade has the function of the 140 MHz design and the outline
+and pins of release 1.1, and it is laid out with ``core_clk`` at 6.66 ns.
+``rf_clk``, ``pclk``, the port budgets and the 25 MHz shift mode are
+unchanged, and so is every cycle count in this specification. The table gives each figure of this
 specification that changes with the ``core_clk`` period. A period is rounded
 down to 10 ps as 7.14 ns is for 140 MHz, and a time keeps the precision and
 rounding of its 140 MHz figure.

@@ -50,7 +50,7 @@ g150-views: g150-final
 
 # Setup slack by path class at each stage of the grade's flow
 g150-stage-classes: g150-final
-	@for stage in placed cts route eco eco_fix eco_clock final; do \
+	@for stage in placed cts route eco eco_fix eco_clock eco_pins final; do \
 	    (cd $(G150_WORK) && STAGE=$$stage timeout 900 openroad -no_init -exit $(CURDIR)/g150/path_classes.tcl) \
 	        > $(G150_FLOW)/logs/classes_$$stage.log 2>&1 || { tail -n 5 $(G150_FLOW)/logs/classes_$$stage.log; exit 1; }; \
 	    grep -E "^$$stage func slow (mac_lane|dumps_bank|gate_enable|sram):" $(G150_FLOW)/logs/classes_$$stage.log; \

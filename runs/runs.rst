@@ -170,3 +170,14 @@ Area is standard-cell area without the SRAMs.
      - 0
      - 0 (kit deck), LVS clean
      - 785,790
+   * - `r20 <r20_release_1_3.rst>`_
+     - release 1.3 laid out again with the synchronous-reset registers
+       gated, the slew judgement of every cell input and the grade's tree
+       rules: the 140 MHz layout SIGNOFF PASS in a release run (32 passed),
+       own checks pass; the grade SIGNOFF FAIL (31 passed; ``electrical`` on two SRAM data pins)
+     - +0.282
+     - 0
+     - +0.076
+     - 0
+     - 0 (kit deck), LVS clean
+     - 772,856

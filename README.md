@@ -9,7 +9,7 @@ APB4. It is implemented flat on IHP SG13G2 with seven kit SRAMs, four
 regional clock gates on a planned `core_clk` trunk, and its own Yosys and
 OpenROAD flow.
 
-![Routed layout, release 1.0](runs/routed.png)
+![Routed layout, release 1.3 at 140 MHz (run r20)](runs/r20_routed.png)
 
 ## Release 1.3, SRAM inputs through a reset
 
@@ -45,47 +45,90 @@ CI, and run at commit 89a3e91, which also builds releases 1.0.1, 1.1 and
 trial of `eco/f1_bench.patch` runs on a copy of the bench (`make bench-f1`,
 and `make bench-f1-bad`, which removes the second-slot rule and must fail).
 
-### Status of release 1.3 (run r19)
+The flow gates the registers whose synchronous reset takes priority over
+their enable, which release 1.3 has many more of than release 1.1 because
+its resets act on clock edges: `flow/enable_map.v` adds the reset to the
+register's enable ahead of Yosys `clockgate`. The electrical ECO judges
+every cell input against the Liberty slew limit with 15% in hand for the
+antenna diodes that follow, and the clock tree takes the grade's rules of
+release 1.2 (`doc/clock_trunk.rst`). Run r19 laid out release 1.3 without
+these changes and failed sign-off's `electrical` check and the project's
+clock and gating checks (`runs/r19_release_1_3.rst`).
 
-Release 1.3 is **not signed off**. Run r19 laid out the 140 MHz design
-from commit 543465f in a new clone with an empty build folder (`make
-final`, 8 threads) and ran `signoff run signoff/ibf.toml` and `make
-signoff-own` on it. The layout reached the GDS with the flow's own timing
-at +0.078 ns setup and +0.018 ns hold, but three checks fail:
+### Status of release 1.3 (run r20)
 
-- sign-off `electrical`: one net, from an `sg13g2_nand4_1` to the D pin of
-  the MAC region's gate enable register 740 um away, has 2.806 ns of slew
-  at the slow corner against 2.507 ns. The last antenna repair put a diode
-  on it after the flow's last slew repair.
-- `make check-clock`: 2.751 ns of insertion at the slow corner against
-  2.7 ns. The latest sinks are the sequencer's SRAM address registers
-  (`ingress_address`, `state_read_address`) behind the fine clock gate
-  `_76342_` on the trunk.
-- `make check-gating`: 3,574 of 4,278 flops (83.5%) are behind a clock
-  gate against 90%. Of the registers with a synchronous reset that takes
-  priority over their enable (Yosys `$sdffe`), 407 of 458 are not gated:
-  synthesis's `clockgate` gates an enable only, and such a reset must clock
-  the register whatever the enable.
+Run r20 laid out commit fb4399d at 140 MHz (`make final`, 8 threads) and
+as the 150 MHz grade (`make g150-final`, 6 threads) in the project's build
+folder, with every stage run again. Its record is
+`runs/r20_release_1_3.rst`, and the views and recorded figures of both
+layouts are committed.
 
-Every other sign-off check that finished passed, among them `slack`
-(both modes, both corners), `equiv`, `rtl`, `crossings`, `gatesim`,
-`mutants`, `power`, `ir`, `lvs`, `drc` (with the deck's extra rules) and
-`goals`. Sign-off's worst slack is +0.216 ns setup (slow corner) and
-+0.040 ns hold (fast corner) in `func`. `rebuilt` could not run, because
-the views were built beside the run, and the committed views and
-`runs/signoff.csv` are in any case those of releases 1.0.1 to 1.2, so
-`record` fails on synth cells (43,332), endpoint counts and setup slack.
-`faults` erred on the planted scan fault, which needs the scan shift's
-netlist that `make signoff-1x` writes first and that this run did not
-have; the other four planted faults were caught. The run ended SIGNOFF
-FAIL with 28 checks passed (cell area 785,790 um2, 2.376 m of wire,
-75.5 mW at the workload). The views
-of the r19 layout are not committed. The 150 MHz grade's layout reached
-the GDS with the flow's timing at +0.323 ns setup and +0.052 ns hold; its
-clock check passes (2.631 ns of insertion, 0.533 ns of skew at the slow
-corner) and its gating check fails at the same 83.5%. It has no sign-off run. `runs/r19_release_1_3.rst` holds the figures.
+- 140 MHz: **signed off**. `signoff run signoff/ibf.toml --release` ended
+  SIGNOFF PASS with 32 checks passed (`frozen` and `levels` not
+  applicable), among them `rebuilt` on the committed views, `record` on the
+  figures of a `--record` run of its own, `faults` (5 of 5 caught),
+  `electrical`, `drc` and `lvs`. A release run leaves out the DRC deck's
+  extra rules on a block of over 10,000 cells. `make signoff-own` passed.
+  `make scan-shift-final`, `check-views`, `lef-trial` and `views-liberty`
+  passed on the same layout, each with its bad input failing as it must.
+  `views-liberty` first failed (tx output hold 12.4 ps optimistic at the
+  slow corner); commit c693845 corrected the Liberty fold, and a second
+  release run on the new Liberty files (run r20b) ended SIGNOFF PASS with 32 checks passed again.
+- 150 MHz grade: **not signed off**. `signoff run signoff/ibf_g150.toml
+  --release` on its r20 layout ended SIGNOFF FAIL with 31 checks passed and
+  `electrical` failed: `A_DIN[32]` of coefficient SRAMs 1 and 3 had 0.660
+  and 0.654 ns of slew at the slow corner against 0.5952 ns. The grade's
+  clock ECO stage and its timing round buffer and reroute after the last
+  electrical pass. The grade's flow now ends with one more electrical pass
+  (`eco-pins` in `g150/make.patch`); no layout with that stage has been
+  signed off. Every other check of that run passed, among them `slack`
+  (+0.288 ns setup, +0.055 ns hold), `rebuilt` on the committed views
+  in `views/g150/`, `record` on the figures of a `--record` run of its
+  own, `drc` and `lvs`. The grade's own checks (`make signoff-own` in its
+  copy: insertion 2.587 ns, skew 0.464 ns, 92.2% gated), scan shift, view
+  checks, footprint against release 1.1's LEF and gate slack passed.
 
-![Release 1.3 at 140 MHz, run r19](runs/r19_routed.png)
+## Targets and results of release 1.3 at 140 MHz (run r20)
+
+Sign-off figures are from the release run of r20, the others from the
+project's own checks on the same final database. The figures of releases
+1.0.1 and 1.1 are in `runs/r10_release.rst`, `runs/r11_release_1_0_1.rst`
+and `runs/r15_release_1_1.rst`.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| cells | about 31,000 (limit 62,000) | 42,778 synthesized, with the 7 SRAMs | sign-off `size`, [r01](runs/r01_first_synthesis.rst) |
+| core_clk setup, slow corner, extracted | 0 ns | +0.282 ns | sign-off `slack` |
+| hold, all corners, both modes | 0 ns | +0.076 ns (fast corner) | sign-off `slack` |
+| cycles per bunch, sustained | 32.5 | 31.97 | bench `+test=workload` |
+| latency, last rx word to first tx word | 566.4 ns | 476 ns paced | bench `workload` |
+| insertion delay, both corners | 2.7 ns | 2.675 ns slow (MAC region), 1.162 ns fast | `make check-clock` |
+| skew, core_clk and rf_clk | 0.6 ns, 0.5 ns | 0.585 ns, 0.431 ns (slow) | `make check-clock` |
+| flops behind a clock gate | 90% | 92.2% (3,943 of 4,278) | `make check-gating` |
+| idle power against full load | 15% | 6.6% | `make check-power` |
+| power at the workload, typical corner | | 73.1 mW | sign-off `power` |
+| static IR drop | 2% | 0.108% (1.3 mV) | sign-off `ir` |
+| die area (frozen outline) | 2,393,000 to 2,394,000 um2 | 2,393,511 um2 | sign-off `goals` |
+| utilization at the floorplan | 53% | 52.2% | `make check-floorplan` |
+| DRC (kit deck), LVS | clean | clean, clean | sign-off `drc`, `lvs` |
+| clock-pin slew, typical corner | 150 ps | 95.9 ps worst, 0 of 4,278 pins over | sign-off `clocks` |
+| hand-off views equal to the rebuilt ones | | LEF, 4 Liberty, 4 SDC equal | sign-off `rebuilt` |
+| Liberty against the layout, every port path | at most 5 ps optimistic | 0 optimistic, at most 1.0 ps pessimistic | `make views-liberty` |
+| LEF in a trial top | clean | 0 violations, 184 of 184 pins, 54 of 54 stripes | `make lef-trial` |
+| planted faults of the design | each caught | 5 of 5 | sign-off `faults` |
+
+The cell count is 38% over the estimate, with the design at its planned
+twelve lanes. Run r01 gives the cause: the MAC array alone maps to 31,000 to
+35,000 cells with the delay-driven mapping that meets 7.14 ns. Figures that
+involve SRAM pins at the fast corner, and the power figures, rest on the
+kit's SRAM views (the fast view at -55 C) and are estimates. The static drop
+is fed over every TopMetal1 block pin, which is what `doc/integration.rst`
+asks of the top.
+
+The flow's own timing reads 0.25 ns less setup slack than sign-off (+0.029
+against +0.282 ns). Run r09 traced that gap to the standard-cell Liberty:
+the flow reads the kit's views, whose input pins carry a capacitance range,
+and sign-off a copy in which the range is one value.
 
 ## Earlier releases
 
@@ -102,54 +145,6 @@ rebuilds the frozen design (1.0.1), ECO 1 on its layout (1.1) and the
 | 1.2.1 | 2a4a708 | the bench corrected (G-6), layouts of 1.2 | `runs/r18_release_1_2_1.rst` | FAIL on `lock` alone, before the lock was renewed (r18) |
 
 All of them carry finding F-5, which release 1.3 fixes.
-
-## Targets and results of releases 1.0.1 and 1.1 (commit 89a3e91)
-
-Every figure is from run r10 on commit 55c782f, which run r11 on commit
-6d554a7 and the frozen half of run r15 on commit 8c52a58 repeated byte for
-byte, unless the row names another run. The figures of release 1.1 equal
-these but for the ones that `runs/r15_release_1_1.rst` lists in its
-before-and-after table (13 cells, 212 um2 of cells, 521 um of wire and
-0.008 mW more, slack unchanged). Sign-off figures are from `signoff run`, the others from the
-project's own checks on the same final database.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| cells | about 31,000 (limit 62,000) | 42,021 synthesized, with the 7 SRAMs | sign-off `size`, [r01](runs/r01_first_synthesis.rst) |
-| core_clk setup, slow corner, extracted | 0 ns | +0.369 ns | sign-off `slack` |
-| hold, all corners, both modes | 0 ns | +0.070 ns (fast corner) | sign-off `slack` |
-| cycles per bunch, sustained | 32.5 | 31.97 | bench `+test=workload` |
-| latency, last rx word to first tx word | 566.4 ns | 476 ns paced | bench `workload` |
-| insertion delay, both corners | 2.7 ns | 2.607 ns slow (MAC region), 1.243 ns fast | `make check-clock` |
-| skew, core_clk and rf_clk | 0.6 ns, 0.5 ns | 0.529 ns, 0.414 ns (slow) | `make check-clock` |
-| flops behind a clock gate | 90% | 91.4% | `make check-gating` |
-| idle power against full load | 15% | 6.4% | `make check-power` |
-| power at the workload, typical corner | | 75.5 mW | sign-off `power` |
-| static IR drop | 2% | 0.127% on VDD, 0.116% on VSS | sign-off `ir` |
-| die area (frozen outline) | 2,393,000 to 2,394,000 um2 | 2,393,511 um2 | sign-off `goals` |
-| utilization at the floorplan | 53% | 53.0% | `make check-floorplan` |
-| DRC (kit deck), LVS | clean | clean, clean | sign-off `drc`, `lvs` |
-| clock-pin slew, typical corner | 150 ps | 92.5 ps worst, 0 of 4,270 pins over | sign-off `clocks` |
-| hand-off views equal to the rebuilt ones | | LEF, 4 Liberty, 4 SDC equal (r11) | sign-off `rebuilt`, `make check-views` |
-| Liberty against the layout, every port path | at most 5 ps optimistic | 0 optimistic, at most 1.1 ps pessimistic (r11) | `make views-liberty` |
-| LEF in a trial top | clean | 0 violations, 184 of 184 pins, 54 of 54 stripes (r11) | `make lef-trial` |
-| planted faults of the design | each caught | 4 of 4 | sign-off `faults` |
-
-The cell count is 36% over the estimate, with the design at its planned
-twelve lanes. Run r01 gives the cause: the MAC array alone maps to 31,000 to
-35,000 cells with the delay-driven mapping that meets 7.14 ns. Figures that
-involve SRAM pins at the fast corner, and the power figures, rest on the
-kit's SRAM views (the fast view at -55 C) and are estimates. The static drop
-is fed over every TopMetal1 block pin, which is what `doc/integration.rst`
-asks of the top. A release run leaves out the DRC deck's extra rules on a
-block of over 10,000 cells. The full `make signoff` run before it ran them
-and passed.
-
-The flow's own timing reads 0.27 ns less setup slack than sign-off (+0.101
-against +0.369 ns) and 20 ps less hold. Run r09 traced the whole gap to
-the standard-cell Liberty: the flow reads the kit's views, whose input pins
-carry a capacitance range, and sign-off a copy in which the range is one
-value.
 
 ## Documents
 
@@ -180,24 +175,28 @@ Closed:
   alone)
 - the crossing-link proof, the kick-drop proof and its bad input on
   release 1.3's RTL
+- release 1.3 at 140 MHz: the layout of run r20, its SIGNOFF PASS in a
+  release run, the own checks (`make signoff-own`), and its views and
+  figures committed in `views/` and `runs/signoff.csv`
 - scan: eight chains stitched by location, and the shift simulation of the
-  final netlist (releases 1.0 to 1.2)
+  final netlist (`make scan-shift-final`, 8 chains, on r20's 140 MHz layout)
 - the planned core_clk trunk with four regional gates, the fixed outline,
   the electrical ECO triggers, the hand-off views and their checks, and the
-  grade's infrastructure and clock ECO stage (releases 1.0.1 to 1.2)
+  grade's infrastructure and clock ECO stage
 
 Open (`signoff/pending` is empty):
-- Release 1.3 is not signed off (see its status above). The gating share
-  needs registers with a synchronous reset that can be gated (the gate
-  enable must include the reset, or the reset must act through the regional
-  gates, which open in reset), which changes synthesis and needs a new
-  layout; the slew miss needs a slew repair after the last antenna repair;
-  the insertion miss needs the tree below the fine gate of the address
-  registers balanced. The 150 MHz grade's layout of r19 has the same
-  gating miss and no sign-off run. Both need their release runs with the
-  new views and figures committed.
-  Until then releases 1.0.1, 1.1 and 1.2 (commit 89a3e91) keep their
-  SIGNOFF PASS of r11, r15 and r17, and carry finding F-5.
+- The 150 MHz grade of release 1.3 is not signed off: its r20 layout
+  failed `electrical` on two SRAM data pins (see its status above). The
+  flow's new `eco-pins` stage (`g150/make.patch`) judges the pins again
+  after the clock ECO; a layout with it needs its release run. Until then
+  release 1.2 (commit 89a3e91) keeps its SIGNOFF PASS of r17 and carries
+  finding F-5.
+- Release 1.3's 140 MHz LEF puts 57 of the 184 signal pins (20 `rx_*` on
+  the west edge, 37 `tx_*` on the east edge) on other tracks of the same
+  span than release 1.1's, because `place_pins` (`flow/pins.tcl`) assigns
+  an interface's pins to the tracks of its span by the wire length to their
+  logic, which moved with the netlist. A top planned on release 1.1 must
+  reconnect them. The grade keeps release 1.1's pins.
 - The kick commit proof (`make formal-commit`, about 8 minutes on release
   1.1's RTL) had not finished after 200 minutes of PDR on release
   1.3's RTL, so it is open. `make formal-long-full` was not run on release
