@@ -252,7 +252,7 @@ carries both fixes and is laid out anew as release 1.3.
        write could land at a mixture of two addresses in any set.
      - serious
      - fixed in the RTL (commits 761d952 and 543465f) and in release
-       1.3, laid out in run r20 (140 MHz signed off; the 150 MHz grade not yet). Registers
+       1.3, laid out in run r20 (140 MHz signed off; the 150 MHz grade too). Registers
        take the reset on a clock edge, but for the link flags, the first
        synchronizer stages and the tx outputs; SRAM address, data and
        mask registers have no reset; synchronizer outputs and the links'

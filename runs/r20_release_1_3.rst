@@ -165,8 +165,8 @@ corner in both modes on ``A_DIN[32]`` of ``u_coef_sram1`` (0.6599 ns) and
 ``u_coef_sram3`` (0.6535 ns), against the SRAM Liberty's 0.5952 ns. Every
 other check passed: setup +0.288 ns (slow) and hold +0.055 ns (fast) in
 ``func``, 785,211 um2 of cells, 2.353 m of wire, 74.2 mW, a static drop of
-0.116%, and ``rebuilt`` and ``record`` against the files committed with
-this record.
+0.116%, and ``rebuilt`` and ``record`` against that layout's views and
+figures.
 
 The grade's electrical passes found these pins within the trigger of
 0.567 ns. After them the grade's clock ECO stage made two leaf drivers
@@ -174,12 +174,20 @@ The grade's electrical passes found these pins within the trigger of
 long wires at their drivers and rerouted 69 more, with no electrical
 judgement after it. ``g150/make.patch`` now adds a stage ``eco-pins`` that
 runs ``flow/eco_fix.tcl`` once more on the clock ECO's database before the
-final stage. No layout with it has been signed off.
+final stage. On the grade's database it buffered four SRAM inputs beside
+their pins, made one clock twin and rerouted 35 nets; flow timing stayed at
++0.288 ns setup and +0.054 ns hold (fast corner). ``signoff run
+signoff/ibf_g150.toml -j 8 --release`` on that layout (r20c) ended SIGNOFF
+PASS with 32 checks passed: setup +0.288 ns, hold +0.055 ns, 785,361 um2
+of cells, 2.354 m of wire, 74.2 mW and a static drop of 0.116%. Its views
+replace the first ones in ``views/g150/``, and ``runs/signoff.csv`` holds
+the figures of a ``--record`` run on it.
 
 Own checks
 ----------
 
-``make signoff-own`` on each final database:
+``make signoff-own`` on each final database. The grade's column holds for
+both of its layouts, which read the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +218,8 @@ Own checks
 
 ``make scan-shift-final`` shifted all eight chains of the 140 MHz final
 netlist in order, and its bad input (a clock gate's test enable tied low)
-failed as it must. The grade's final netlist passed the same shift and bad input. In the
-grade's copy, ``check-views``, ``views-liberty`` (no path optimistic, at
+failed as it must. The grade's final netlists passed the same shift and
+bad input. In the grade's copy, on both layouts, ``check-views``, ``views-liberty`` (no path optimistic, at
 most 1.0 ps pessimistic), ``lef-trial`` and ``g150/footprint_check.py``
 against ``views/eco1/ibf.lef`` (outline, 186 pins with 238 shapes, layers
 and positions equal) passed, and ``g150/gate_slack.tcl`` read positive
@@ -221,8 +229,6 @@ on a regional enable and 0.148 ns hold on a regional gate, func).
 Open
 ----
 
-- The 150 MHz grade's electrical miss above; a layout with ``eco-pins``
-  needs its release run.
 - ``make formal-commit`` and ``make formal-mutants`` were not run in r20;
   both are open as in r19.
 - The 140 MHz LEF puts 57 of the 184 signal pins (20 ``rx_*`` pins, 37

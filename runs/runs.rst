@@ -174,7 +174,7 @@ Area is standard-cell area without the SRAMs.
      - release 1.3 laid out again with the synchronous-reset registers
        gated, the slew judgement of every cell input and the grade's tree
        rules: the 140 MHz layout SIGNOFF PASS in a release run (32 passed),
-       own checks pass; the grade SIGNOFF FAIL (31 passed; ``electrical`` on two SRAM data pins)
+       own checks pass; the grade SIGNOFF FAIL on ``electrical`` (two SRAM data pins), then SIGNOFF PASS after a further electrical pass (r20c)
      - +0.282
      - 0
      - +0.076

@@ -46,7 +46,7 @@ ibf-g150,bench_idle_start_ns,39774
 ibf-g150,bench_latency_ns,452.2
 ibf-g150,bench_load_end_ns,77842
 ibf-g150,bench_load_start_ns,38774
-ibf-g150,cell_area_um2,785211
+ibf-g150,cell_area_um2,785361
 ibf-g150,core_area_um2,2.32501e+06
 ibf-g150,die_area_um2,2.39351e+06
 ibf-g150,excepted_endpoints,4782
@@ -54,8 +54,8 @@ ibf-g150,exceptions,22
 ibf-g150,hold_slack_ns,0.055392
 ibf-g150,max_delays_ns,90.46
 ibf-g150,period_ns,6.66
-ibf-g150,power_mw,74.1652
+ibf-g150,power_mw,74.2032
 ibf-g150,setup_slack_ns,0.288015
 ibf-g150,synth_cells,42778
 ibf-g150,timed_endpoints,19245
-ibf-g150,wire_length_um,2.35347e+06
+ibf-g150,wire_length_um,2.35384e+06

@@ -73,20 +73,21 @@ layouts are committed.
   passed on the same layout, each with its bad input failing as it must.
   `views-liberty` first failed (tx output hold 12.4 ps optimistic at the
   slow corner); commit c693845 corrected the Liberty fold, and a second
-  release run on the new Liberty files (run r20b) ended SIGNOFF PASS with 32 checks passed again.
-- 150 MHz grade: **not signed off**. `signoff run signoff/ibf_g150.toml
-  --release` on its r20 layout ended SIGNOFF FAIL with 31 checks passed and
-  `electrical` failed: `A_DIN[32]` of coefficient SRAMs 1 and 3 had 0.660
-  and 0.654 ns of slew at the slow corner against 0.5952 ns. The grade's
-  clock ECO stage and its timing round buffer and reroute after the last
-  electrical pass. The grade's flow now ends with one more electrical pass
-  (`eco-pins` in `g150/make.patch`); no layout with that stage has been
-  signed off. Every other check of that run passed, among them `slack`
-  (+0.288 ns setup, +0.055 ns hold), `rebuilt` on the committed views
-  in `views/g150/`, `record` on the figures of a `--record` run of its
-  own, `drc` and `lvs`. The grade's own checks (`make signoff-own` in its
-  copy: insertion 2.587 ns, skew 0.464 ns, 92.2% gated), scan shift, view
-  checks, footprint against release 1.1's LEF and gate slack passed.
+  release run on the new Liberty files (run r20b) ended SIGNOFF PASS
+  with 32 checks passed again.
+- 150 MHz grade: **signed off**. The first release run on its r20 layout
+  ended SIGNOFF FAIL with 31 checks passed, on `electrical` alone:
+  `A_DIN[32]` of coefficient SRAMs 1 and 3 had 0.660 and 0.654 ns of slew
+  at the slow corner against 0.5952 ns, because the grade's clock ECO stage
+  and its timing round buffer and reroute after the last electrical pass.
+  The grade's flow now ends with one more electrical pass (`eco-pins` in
+  `g150/make.patch`), which buffered four SRAM inputs. On that layout
+  `signoff run signoff/ibf_g150.toml --release` (run r20c) ended SIGNOFF
+  PASS with 32 checks passed, with setup +0.288 ns and hold +0.055 ns in
+  `func`. The grade's own checks (`make signoff-own` in its copy), scan
+  shift, view checks, footprint against release 1.1's LEF and gate slack
+  passed on it: insertion 2.587 ns, core_clk skew 0.464 ns, 92.2% of the
+  flops gated. Its views are in `views/g150/`.
 
 ## Targets and results of release 1.3 at 140 MHz (run r20)
 
@@ -175,9 +176,10 @@ Closed:
   alone)
 - the crossing-link proof, the kick-drop proof and its bad input on
   release 1.3's RTL
-- release 1.3 at 140 MHz: the layout of run r20, its SIGNOFF PASS in a
-  release run, the own checks (`make signoff-own`), and its views and
-  figures committed in `views/` and `runs/signoff.csv`
+- release 1.3 at 140 MHz and as the 150 MHz grade: the layouts of run
+  r20, their SIGNOFF PASS in release runs, the own checks
+  (`make signoff-own`), and their views and figures committed in `views/`,
+  `views/g150/` and `runs/signoff.csv`
 - scan: eight chains stitched by location, and the shift simulation of the
   final netlist (`make scan-shift-final`, 8 chains, on r20's 140 MHz layout)
 - the planned core_clk trunk with four regional gates, the fixed outline,
@@ -185,12 +187,6 @@ Closed:
   grade's infrastructure and clock ECO stage
 
 Open (`signoff/pending` is empty):
-- The 150 MHz grade of release 1.3 is not signed off: its r20 layout
-  failed `electrical` on two SRAM data pins (see its status above). The
-  flow's new `eco-pins` stage (`g150/make.patch`) judges the pins again
-  after the clock ECO; a layout with it needs its release run. Until then
-  release 1.2 (commit 89a3e91) keeps its SIGNOFF PASS of r17 and carries
-  finding F-5.
 - Release 1.3's 140 MHz LEF puts 57 of the 184 signal pins (20 `rx_*` on
   the west edge, 37 `tx_*` on the east edge) on other tracks of the same
   span than release 1.1's, because `place_pins` (`flow/pins.tcl`) assigns
@@ -201,6 +197,10 @@ Open (`signoff/pending` is empty):
   1.1's RTL) had not finished after 200 minutes of PDR on release
   1.3's RTL, so it is open. `make formal-long-full` was not run on release
   1.3.
+- Not run on the r20 layouts: `make bench-f1` (the RTL is r19's, where it
+  passed), the grade's bench, period and footprint bad inputs, and
+  `make formal-long-full`. `make signoff` was not run as one target; its
+  parts that were run are listed in `runs/r20_release_1_3.rst`.
 - G-7 (r18, listed miss): the bench's rf-reset output monitor can run
   before the block's reset clears the tx outputs when `rf_rst_n` falls in
   the same picosecond as a falling `rf_clk` edge. `reset_min` at 35 MHz in
