@@ -59,9 +59,11 @@ clock and gating checks (`runs/r19_release_1_3.rst`).
 
 Run r20 laid out commit fb4399d at 140 MHz (`make final`, 8 threads) and
 as the 150 MHz grade (`make g150-final`, 6 threads) in the project's build
-folder, with every stage run again. Its record is
-`runs/r20_release_1_3.rst`, and the views and recorded figures of both
-layouts are committed.
+folder, with every stage run again. The grade's final layout adds the
+`eco-pins` stage of commit d1fe798 to that run (r20c), and the 140 MHz
+Liberty files come from commit c693845 on the same layout (r20b). The
+record is `runs/r20_release_1_3.rst`, and the views and recorded figures of
+both layouts are committed (commit d7cd509).
 
 - 140 MHz: **signed off**. `signoff run signoff/ibf.toml --release` ended
   SIGNOFF PASS with 32 checks passed (`frozen` and `levels` not
@@ -181,7 +183,7 @@ Closed:
   (`make signoff-own`), and their views and figures committed in `views/`,
   `views/g150/` and `runs/signoff.csv`
 - scan: eight chains stitched by location, and the shift simulation of the
-  final netlist (`make scan-shift-final`, 8 chains, on r20's 140 MHz layout)
+  final netlist (`make scan-shift-final`, 8 chains, on both r20 layouts)
 - the planned core_clk trunk with four regional gates, the fixed outline,
   the electrical ECO triggers, the hand-off views and their checks, and the
   grade's infrastructure and clock ECO stage
